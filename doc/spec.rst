@@ -260,12 +260,16 @@ Lane structure
 
    * - Module
      - Function
+   * - ``xeq_front_end``
+     - the front end below, as one unit that hands events to the loop
    * - ``xeq_input_port``
-     - two-entry skid buffer on the input stream, beat decode
+     - two-entry skid buffer on the input stream
+   * - ``xeq_row_tracker``
+     - beat decode, column count, row length, frame starts, packet framing, flush, error flags
    * - ``xeq_line_buffers``
      - three ``fakeram_256x64`` macros behind ``xeq_line_buffer_ram``, write packing, rotation, read prefetch
    * - ``xeq_window``
-     - column and row counting, frame rules, the 3 x 3 window, completion, flush wells, zero masks
+     - the 3 x 3 window, completion, zero masks, event queue
    * - ``xeq_config``
      - packet decode, settings, freeze bits, status
    * - ``xeq_filter``

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time, also before any run, on the
+ordering rules. Each row gives the failing case, its severity, the change to
+the specification or the reason for none, and the bench run or script that
+covers it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With configuration applied in input order, a 64-set load between two
+       512-well frames without a flush must either wait for hundreds of beats
+       or block the wells that complete the last row. The lane deadlocks.
+     - serious
+     - Packets act at the processing point. Settings travel with each well
+       from L1.
+     - ``test=config`` (packets between frames and inside rows, 64-set load
+       without flush, watchdog)
+   * - D2
+     - A readback placed after well ``k`` cannot follow results ``k+1`` to
+       ``k+3``, which leave before well ``k``'s update lands.
+     - serious
+     - Readback returns the set as it stands at the processing point. Queue
+       slots are reserved in order at L1, seven at once for a readback.
+     - ``test=readback`` (mid-run, after a subtile change, after a flush)
+   * - D3
+     - After the last frame and a flush, the last results stay inside a loop
+       that moves only with wells, and the host waits forever.
+     - serious
+     - The result path runs without stalls, so every result leaves. A flush
+       completes the waiting wells and needs no further input.
+     - ``test=readback``, ``test=workload`` (both end on a flush and count
+       every beat)
+   * - D4
+     - Runs A, B, C, A within ten wells: draining the banks at a change let
+       well ``n+3`` see well ``n``'s update.
+     - serious
+     - No drain. An update to a set that left the banks goes to the store by
+       read-modify-write at its usual count, with the input held.
+     - ``test=short_runs``
+   * - D5
+     - With the output always ready, a ``tready`` that reaches only its own
+       flip-flop repeats or drops beats.
+     - serious
+     - ``m<L>_axis_tready`` drives the output register load, queue read
+       pointer and free count directly (port registers at the east edge).
+     - ``test=random`` (random and long backpressure), ``test=workload``
+       (always ready); port skew in sign-off
+   * - D6
+     - From an all-ones start, the stage valid bits sit behind gates enabled
+       by advance, which is low in reset, so a garbage result leaves.
+     - serious
+     - Every gate whose group holds a reset register is enabled while the
+       reset is asserted.
+     - sign-off gate simulation from all ones and random starts; the
+       four-state reset check (not yet run)
+   * - D7
+     - Idle and partial-load ratios that include the 23 mW of macro estimates
+       read about 43% whatever the gating.
+     - serious
+     - The ratios use standard-cell power only.
+     - power-ratio script with ``test=idle`` and ``test=partial`` (not yet
+       run: needs the routed design)
+   * - D8
+     - M6 and M8 both run horizontally. With unrelated pitches or offsets, few
+       via stacks form and the lower grid is cut off.
+     - serious
+     - Each M8 strap lies over an M6 strap, and the stacks use unreserved M7
+       tracks.
+     - sign-off grid and ir checks (not yet run: need the routed design)
+   * - M1
+     - ``rst_n`` falls with ``tvalid`` high; if ``tready`` and the skid buffer
+       clear on the same edge, a beat is taken as the buffer clears.
+     - moderate
+     - ``tready`` clears one reset stage ahead of the logic. A beat accepted
+       before the reset takes effect is discarded, as the specification says.
+     - ``test=reset`` (reset in mid-traffic, access in the first cycle after
+       reset)
+   * - M2
+     - The plan's 205 x 137 um core holds 50.3% of the estimated area, not
+       52%.
+     - minor
+     - The outline follows the formula from the frozen netlist.
+     - floorplan check script
+   * - M3
+     - ``cells = 100000`` lets synthesis reach 150,000 logic cells before the
+       size check fails.
+     - minor
+     - None. It is a ceiling against a runaway netlist, and the planned size
+       is tracked by the cell count of each synthesis.
+     - cell count in ``runs/``
+   * - R1
+     - Two readbacks with no wells between them, while six wells sit in L1 to
+       L6: the first takes seven slots, the second finds three, and a loop
+       that moves only with wells never frees them. The lane hangs.
+     - serious
+     - The result path L1 to L7 moves without new wells. The update path and
+       the operand delay stay on the processed-well count, and the error signs
+       wait in a small queue until their update step.
+     - ``test=readback`` (back-to-back readbacks with wells in flight)
+   * - R2
+     - After wells 0 to 99 of one subtile and a flush, well 100 must see only
+       updates 0 to 90. Empty steps at the flush landed 91 to 99 as well, and
+       the model did the same, so no test could see it.
+     - serious
+     - A flush drains results only. Pending updates land at their usual well
+       count, in the RTL and in the model.
+     - ``test=flush``
+   * - R3
+     - A set read ahead of need for a returning subtile misses a late update
+       that goes to the store, then overwrites it at its next write-back. A
+       whole-set write is lost the same way.
+     - serious
+     - The design reads no set ahead. A replacement reads the store only when
+       the entering well needs the set, after every earlier late update and
+       packet. The three-cycle replacement keeps the throughput goal.
+     - ``test=short_runs`` (A, B, C x8, A; whole-set write to an evicted set)
