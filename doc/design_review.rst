@@ -46,15 +46,15 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - No drain. An update to a set that left the banks goes to the store by
        read-modify-write at its usual count, with the input held.
-     - ``test=short_runs``
+     - ``test=short``
    * - D5
      - With the output always ready, a ``tready`` that reaches only its own
        flip-flop repeats or drops beats.
      - serious
      - ``m<L>_axis_tready`` drives the output register load, queue read
        pointer and free count directly (port registers at the east edge).
-     - ``test=random`` (random and long backpressure), ``test=workload``
-       (always ready); port skew in sign-off
+     - ``test=random`` (random and long backpressure), ``test=ready`` and
+       ``test=workload`` (always ready); port skew in sign-off
    * - D6
      - From an all-ones start, the stage valid bits sit behind gates enabled
        by advance, which is low in reset, so a garbage result leaves.
@@ -114,7 +114,8 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - A flush drains results only. Pending updates land at their usual well
        count, in the RTL and in the model.
-     - ``test=flush``
+     - ``test=readback`` (flush after wells 0 to 99 of one subtile with
+       nine updates pending, then more wells of that subtile)
    * - R3
      - A set read ahead of need for a returning subtile misses a late update
        that goes to the store, then overwrites it at its next write-back. A
@@ -123,4 +124,5 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The design reads no set ahead. A replacement reads the store only when
        the entering well needs the set, after every earlier late update and
        packet. The three-cycle replacement keeps the throughput goal.
-     - ``test=short_runs`` (A, B, C x8, A; whole-set write to an evicted set)
+     - ``test=short`` (A, B, C x8, A and other runs of one to nine wells,
+       with whole-set writes and readbacks among them)

@@ -1,0 +1,86 @@
+Verification
+============
+
+The self-checking testbench ``tania_xeq_tb`` drives both lanes and compares
+every output beat, in order, with the reference model ``xeq_model_pkg``, which
+follows the specification (section Reference model) step by step. The bench
+and the model were written from the specification and the interface
+specification alone, without the RTL. Each run ends in ``BENCH PASS`` or
+``BENCH FAIL`` and has a watchdog. The bench also checks that an output beat
+is never changed or withdrawn before it is taken, that nothing comes out when
+nothing is expected, and that every expected beat arrives.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - both lanes, two frames of eight 512-well rows, subtile change every 64
+       wells, input always valid, output always ready, settings first, flush at
+       the end; prints ``FIGURE wells_per_kcycle``
+   * - ``test=idle``
+     - settings, then 3,000 cycles with no valid well
+   * - ``test=partial``
+     - one well in four on both lanes, odd subtiles frozen
+   * - ``test=random +seed=1``
+     - random frames, packets and flushes, input gaps, output stalls of up to
+       300 cycles
+   * - ``test=ready +seed=2``
+     - the same with the output always ready, counting every beat
+   * - ``test=config``
+     - packets between frames and inside rows, all 64 sets written without a
+       flush
+   * - ``test=readback``
+     - readback mid-run, at subtile changes, after a flush, and two or three
+       back to back during a long output stall; a flush after wells 0 to 99 of
+       one subtile, followed by more wells of it
+   * - ``test=short +seed=3``
+     - subtile runs of one to nine wells with returning and third subtiles
+   * - ``test=reset``
+     - four resets in mid-row with ``tvalid`` high, with the output queue full,
+       during a flush and during the preset; ``tvalid`` high in the first cycle
+       after each
+   * - ``test=malformed``
+     - every status bit provoked alone and together, checked by READ_STATUS
+   * - ``test=rows``
+     - row lengths 16, 17, 23 and 512, both row parities, mid-row flushes
+   * - ``test=saturation``
+     - both output limits, both accumulator limits, rounding at one half
+
+The twelve runs take under a second together in the simulator.
+
+Coverage and mutants
+--------------------
+
+Coverage and mutants are measured by the sign-off command. The first run
+(``signoff run --only mutants,coverage``, RTL of commit ``882ebe6``) gave 100%
+of lines and 99.4% of branches, and caught 30 of 30 mutants over all modules
+and 19 of 20 in control logic. Two mutants were set aside by the command's own
+rule (a RAM's idle pins).
+
+The survivor, number 107, holds the load of the newest centre-row column of
+the window (``rtl/xeq_window.sv``, line 179) on a drain step, so the column
+takes the centre-row well instead of zero. We read it as a mutant that changes
+no output. A drain step marks that column as outside the row (east mask), and
+two shifts later it reaches the west tap of the next row's first well, which
+the west mask zeroes. No test can reach it, so none was added. The command
+could not prove this, because the masks depend on the reachable state.
+
+Known weaknesses
+----------------
+
+* The model and the bench were written by one author. A misreading of the
+  specification common to both would not be seen. A second reading in another
+  language, kept outside the repository, agreed on about 70,000 beats.
+* A reset shorter than three clock edges is not driven.
+* The check that a beat stays unchanged until taken is skipped at edge
+  ``k+1`` of a reset.
+* ``scan_out`` is not checked by this bench. Scan shift is tested on the
+  netlist by its own script (not yet written).
+* Throughput is measured in the workload run only.
+* No run has a well cut an unknown-command packet. The model sets
+  BAD_LENGTH in that case, as the RTL does, but nothing compares them there.
