@@ -83,4 +83,4 @@ Known weaknesses
   netlist by its own script (not yet written).
 * Throughput is measured in the workload run only.
 * No run has a well cut an unknown-command packet. The model sets
-  BAD_LENGTH in that case, as the RTL does, but nothing compares them there.
+  BAD_LENGTH in that case, and the RTL is not compared there.
