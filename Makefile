@@ -1,0 +1,84 @@
+# Tania-XEQ build
+
+LANES ?= 2
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
+SYNTH_NETLIST := $(SYNTH_DIR)/tania_xeq.v
+FLOW_RESULTS := $(BUILD)/flow/results/asap7/tania_xeq/lanes$(LANES)
+FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
+PLACE_DEF := $(FLOW_RESULTS)/3_place.def
+FLOW_SDC := constraints/tania_xeq.func.sdc
+
+RTL_FILES := $(shell python3 scripts/rtl_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^-')
+
+# content hashes
+# Each input stands for itself by a hash file, which is rewritten only when the content changes,
+# so a stage runs again when what it reads is different, whatever the file dates say.
+HASH_DIR := $(BUILD)/hash
+hashed = $(addprefix $(HASH_DIR),$(addsuffix .sha256,$(abspath $(1))))
+
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum < /$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HASH_DIR)/settings-%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS_$*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# stage inputs
+SETTINGS_synth = LANES=$(LANES) THREADS=$(THREADS)
+SYNTH_INPUTS := $(call hashed,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) \
+    $(HASH_DIR)/settings-synth.txt
+
+SETTINGS_flow = LANES=$(LANES) FLOW_HOME=$(FLOW_HOME)
+FLOW_SETTINGS := $(call hashed,flow/config.mk flow/set_rc.tcl flow/export.tcl $(FLOW_SDC)) \
+    $(HASH_DIR)/settings-flow.txt
+
+FLOORPLAN_INPUTS := $(call hashed,$(SYNTH_NETLIST) flow/outline.tcl flow/pins.tcl flow/post_floorplan.tcl \
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl) $(FLOW_SETTINGS)
+$(call hashed,$(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+
+PLACE_INPUTS := $(call hashed,$(FLOORPLAN_DEF) flow/scan_stitch.tcl) $(FLOW_SETTINGS)
+$(call hashed,$(FLOORPLAN_DEF)): $(FLOORPLAN_DEF)
+
+# stages
+.PHONY: synth floorplan place check-layout check-layout-cases early
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACE_DEF)
+
+$(SYNTH_DIR)/files.f: $(call hashed,$(DESIGN_JSON))
+	@mkdir -p $(@D)
+	python3 scripts/rtl_files.py $(DESIGN_JSON) > $@
+
+# floorplan and scan targets of the placed design
+check-layout: $(FLOORPLAN_DEF) $(PLACE_DEF)
+	python3 scripts/check_layout.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --config flow/config.mk \
+	    --lanes $(LANES)
+
+early: $(PLACE_DEF)
+	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
+
+include tools/tools.mk
+
+# The layout check must fail on a layout and settings that break each target.
+CHECK_CASES := tests/cases/check_layout
+check-layout-cases:
+	@python3 scripts/check_layout.py --floorplan $(CHECK_CASES)/bad_layout.def --placed $(CHECK_CASES)/bad_layout.def \
+	    --config $(CHECK_CASES)/bad_config.mk > $(BUILD)/check_layout_cases.txt; \
+	status=$$?; cat $(BUILD)/check_layout_cases.txt; test $$status -eq 1
+	@for name in utilization outline_core macro_count "macro u_lane0" "macro u_lane1" pins routing_layers \
+	    m7_reservation scan_flops scan_chains scan_enable; do \
+	    grep -q "^FAIL $$name" $(BUILD)/check_layout_cases.txt || { echo "missed: $$name"; exit 1; }; \
+	done
+	@echo "the bad case fails every target it breaks"
