@@ -199,3 +199,6 @@ foreach pin $pins {
     [lindex $pin 2] connect $root
 }
 utl::report "Scan: scan_en tree of $buffers buffers in $level levels"
+
+# supplies of the new buffers
+global_connect
