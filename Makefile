@@ -82,3 +82,5 @@ check-layout-cases:
 	    grep -q "^FAIL $$name" $(BUILD)/check_layout_cases.txt || { echo "missed: $$name"; exit 1; }; \
 	done
 	@echo "the bad case fails every target it breaks"
+
+include scripts/project.mk

@@ -1,0 +1,20 @@
+# Gate on the placed stage, layout pictures, and the checks of every landing
+
+.PHONY: place-gate ci print-place-def
+place-gate: $(PLACE_DEF)
+	PLACED_DEF=$(PLACE_DEF) SDC=$(FLOW_SDC) openroad -no_init -exit flow/check_placed.tcl \
+	    > $(FLOW_RESULTS)/place_gate.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|placement gate)' $(FLOW_RESULTS)/place_gate.log; exit $$status
+
+print-place-def:
+	@echo $(PLACE_DEF)
+
+ci:
+	scripts/ci.sh
+
+# layout pictures (committed under doc/pictures)
+.PHONY: picture-placed
+picture-placed: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_RESOLUTION=0.25 \
+	    PICTURE_PNG=$(abspath doc/pictures/placed.png) openroad -no_init -exit flow/picture.tcl \
+	    > $(FLOW_RESULTS)/picture_placed.log 2>&1
