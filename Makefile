@@ -12,6 +12,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/tania_xeq.v
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/tania_xeq/lanes$(LANES)
 FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACE_DEF := $(FLOW_RESULTS)/3_place.def
+CTS_DEF := $(FLOW_RESULTS)/4_cts.def
+GRT_DEF := $(FLOW_RESULTS)/5_1_grt.def
+ROUTE_DEF := $(FLOW_RESULTS)/5_route.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/views.done
 FLOW_SDC := constraints/tania_xeq.func.sdc
 
 RTL_FILES := $(shell python3 scripts/rtl_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^-')
@@ -40,7 +46,7 @@ SETTINGS_synth = LANES=$(LANES) THREADS=$(THREADS)
 SYNTH_INPUTS := $(call hashed,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) \
     $(HASH_DIR)/settings-synth.txt
 
-SETTINGS_flow = LANES=$(LANES) FLOW_HOME=$(FLOW_HOME)
+SETTINGS_flow = LANES=$(LANES) FLOW_HOME=$(FLOW_HOME) CTS_TREE_LIMITS=$(CTS_TREE_LIMITS)
 FLOW_SETTINGS := $(call hashed,flow/config.mk flow/set_rc.tcl flow/export.tcl $(FLOW_SDC)) \
     $(HASH_DIR)/settings-flow.txt
 
@@ -51,11 +57,31 @@ $(call hashed,$(SYNTH_NETLIST)): $(SYNTH_NETLIST)
 PLACE_INPUTS := $(call hashed,$(FLOORPLAN_DEF) flow/scan_stitch.tcl) $(FLOW_SETTINGS)
 $(call hashed,$(FLOORPLAN_DEF)): $(FLOORPLAN_DEF)
 
+CTS_INPUTS := $(call hashed,$(PLACE_DEF) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl) $(FLOW_SETTINGS)
+$(call hashed,$(PLACE_DEF)): $(PLACE_DEF)
+
+GRT_INPUTS := $(call hashed,$(CTS_DEF)) $(FLOW_SETTINGS)
+$(call hashed,$(CTS_DEF)): $(CTS_DEF)
+
+ROUTE_INPUTS := $(call hashed,$(GRT_DEF)) $(FLOW_SETTINGS)
+$(call hashed,$(GRT_DEF)): $(GRT_DEF)
+
+FINAL_INPUTS := $(call hashed,$(ROUTE_DEF)) $(FLOW_SETTINGS)
+$(call hashed,$(ROUTE_DEF)): $(ROUTE_DEF)
+
+VIEWS_INPUTS := $(call hashed,$(FINAL_GDS) flow/views.tcl $(FLOW_SDC))
+$(call hashed,$(FINAL_GDS)): $(FINAL_GDS)
+
 # stages
-.PHONY: synth floorplan place check-layout check-layout-cases early
+.PHONY: synth floorplan place cts grt route final views check-layout check-layout-cases early
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
+cts: $(CTS_DEF)
+grt: $(GRT_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_GDS)
+views: $(VIEWS)
 
 $(SYNTH_DIR)/files.f: $(call hashed,$(DESIGN_JSON))
 	@mkdir -p $(@D)
@@ -68,6 +94,13 @@ check-layout: $(FLOORPLAN_DEF) $(PLACE_DEF)
 
 early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
+
+# sign-off of the whole block from its sources, then the project's own checks
+# The own checks run whatever the verdict, and the target fails if either fails.
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	signoff run signoff/tania_xeq.toml -j $(THREADS) --out $(BUILD)/signoff/full; \
+	status=$$?; $(MAKE) own-checks && exit $$status
 
 include tools/tools.mk
 

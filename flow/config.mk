@@ -52,7 +52,19 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree: port budgets follow the tree, so the timing repair runs after the SDC is read again
+# clock tree
+# BUFx4 to BUFx16f in LVT: the flops are LVT, so the tree's delay follows theirs across corners
+# and adds nothing to the SLVT share, and the strong sizes keep register clock pins well under
+# the 60 ps slew limit at the typical corner. CTS_TREE_LIMITS (skew and slew) comes from the
+# tool include.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_L $(CTS_TREE_LIMITS)
+# Port budgets follow the tree, so the timing repair runs after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+# The kit ships no layout for the fakeram macros, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

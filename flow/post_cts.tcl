@@ -1,11 +1,109 @@
-# Timing repair behind the clock tree
+# SRAM clocks and timing repair behind the clock tree
+
+set block [ord::get_db_block]
+
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# leaf buffers of the free tree
+# The walk starts at the clock net and passes through the tree's buffers, never through a clock
+# gate, so every leaf found here clocks its registers without an enable.
+set leaves {}
+set front [list [$block findNet clk]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        set drives_flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend next $out
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+                set drives_flops 1
+            }
+        }
+        set source [driver $net]
+        if {$drives_flops && $source ne "" && [is_clock_buffer [$source getInst]]} {
+            lappend leaves [$source getInst]
+        }
+    }
+    set front $next
+}
+if {![llength $leaves]} {
+    utl::error FLW 51 "The clock tree has no leaf buffer outside the clock gates"
+}
+
+# SRAM clock pins
+# Each SRAM gets a BUFx8 of its own beside its clock pin, driven from one level above the nearest
+# free leaf buffer, which puts it within about 15 ps of the register mean. The pin is 25 fF: hung
+# straight on an upper net, two of them slowed every leaf below by about 50 ps.
+set index 0
+foreach inst_name $::sram_clock_pins {
+    set pin [[$block findInst $inst_name] findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set source [[$best findITerm A] getNet]
+    set parent [driver $source]
+    if {$parent ne "" && [is_clock_buffer [$parent getInst]]} {
+        set source [[[$parent getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {max($pin_x - 4 * [$block getDbUnitsPerMicron], [[$block getCoreArea] xMin])}] $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::report "Clock: $inst_name on [$buffer getName], driven by [$source getName] above [$best getName]"
+    incr index
+}
+global_connect
+detailed_placement
+
+# the tree before repair, for diagnosis
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # The port budgets count from the mean clock arrival, which exists only now, so the constraints
 # are read again before setup and hold are repaired.
-
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The platform bars every *xp* cell, the delay cells among them. Hold repair may use these, at
+# two to three times a small buffer's delay for the same area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source [file join [file dirname [info script]] clock_report.tcl]

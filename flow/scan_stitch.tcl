@@ -1,7 +1,8 @@
 # Scan chains and scan enable tree, after the first global placement
 # Eight chains, four for each lane, scan_in[i] to scan_out[i]. A lane's flops are cut by height into
-# four bands of equal count, and each band is stitched from west to east, snaking up and down
-# columns, so that every chain starts at its input pin and ends at its output pin.
+# four bands of equal count, and each band is stitched from west to east, clock group by clock
+# group, snaking up and down columns, so that every chain starts at its input pin and ends at its
+# output pin.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -85,14 +86,34 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     for {set band 0} {$band < $bands_per_lane} {incr band} {
         set first [expr {$band * $count / $bands_per_lane}]
         set last [expr {($band + 1) * $count / $bands_per_lane - 1}]
-        set order {}
+        # Flops on one clock net (a clock gate's output, or the free clock) stay together, and the
+        # groups follow each other from west to east by their mean x. A shift path has no logic,
+        # so one between two subtrees, whose clocks part near the root, fails hold at the fast
+        # corner by the tree's skew and the derates on the unshared part.
+        set groups {}
         foreach flop [lrange $flops $first $last] {
-            lassign $flop x y inst
-            set column [expr {$x / $column_width}]
-            set key [expr {$column % 2 ? -$y : $y}]
-            lappend order [list $column $key $inst]
+            set clock_net [[[lindex $flop 2] findITerm CLK] getNet]
+            dict lappend groups [$clock_net getName] $flop
         }
-        set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+        set ranked {}
+        dict for {clock_name members} $groups {
+            set sum_x 0
+            foreach flop $members {
+                incr sum_x [lindex $flop 0]
+            }
+            lappend ranked [list [expr {$sum_x / [llength $members]}] $clock_name]
+        }
+        set order {}
+        foreach entry [lsort -integer -index 0 $ranked] {
+            set members {}
+            foreach flop [dict get $groups [lindex $entry 1]] {
+                lassign $flop x y inst
+                set column [expr {$x / $column_width}]
+                set key [expr {$column % 2 ? -$y : $y}]
+                lappend members [list $column $key $inst]
+            }
+            lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $members]]
+        }
 
         set net [port_net "scan_in\[$chain\]"]
         foreach entry $order {

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/tania_xeq.synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "build/synth/lanes2/tania_xeq.v"
+def = "build/flow/results/asap7/tania_xeq/lanes2/6_final.def"
+gds = "build/flow/results/asap7/tania_xeq/lanes2/6_final.gds"
 
 [[mode]]
 name = "func"
