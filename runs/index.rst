@@ -61,3 +61,53 @@ did not reach that figure.
      - -
      - 15,460
      - :doc:`place_gate`
+   * - cts-1
+     - work tree before ``42c6605``
+     - clock tree
+     - +25.5
+     - 0
+     - +10.0 (margin)
+     - -
+     - -
+     - 16,459
+     - :doc:`cts_chain_order`
+   * - cts-2
+     - work tree before ``42c6605``
+     - clock tree
+     - +15.3
+     - 0
+     - +10.0 (margin)
+     - -
+     - -
+     - -
+     - :doc:`cts_chain_order`
+   * - cts-3
+     - work tree before ``42c6605``
+     - clock tree
+     - +26.3
+     - 0
+     - +10.0 (margin)
+     - -
+     - -
+     - 16,043
+     - :doc:`cts_sram_clocks`
+   * - route-1
+     - work tree before ``42c6605``
+     - GDS, whole sign-off
+     - +28.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - -
+     - :doc:`route_1`
+   * - route-2
+     - flow of ``42c6605``, RTL of ``882ebe6``
+     - GDS, whole sign-off
+     - +25.1 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 16,102
+     - :doc:`grid_1`, :doc:`signoff_2`
