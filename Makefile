@@ -100,7 +100,7 @@ early: $(PLACE_DEF)
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	signoff run signoff/tania_xeq.toml -j $(THREADS) --out $(BUILD)/signoff/full; \
-	status=$$?; $(MAKE) own-checks && exit $$status
+	status=$$?; $(MAKE) own-checks POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef && exit $$status
 
 include tools/tools.mk
 
@@ -117,3 +117,4 @@ check-layout-cases:
 	@echo "the bad case fails every target it breaks"
 
 include scripts/project.mk
+include scripts/checks.mk

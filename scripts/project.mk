@@ -18,3 +18,9 @@ picture-placed: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_RESOLUTION=0.25 \
 	    PICTURE_PNG=$(abspath doc/pictures/placed.png) openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_RESULTS)/picture_placed.log 2>&1
+
+.PHONY: picture-final
+picture-final: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_RESOLUTION=0.25 \
+	    PICTURE_PNG=$(abspath doc/pictures/final.png) openroad -no_init -exit flow/picture.tcl \
+	    > $(FLOW_RESULTS)/picture_final.log 2>&1
