@@ -61,22 +61,25 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - Every gate whose group holds a reset register is enabled while the
        reset is asserted.
-     - sign-off gate simulation from all ones and random starts; the
-       four-state reset check (not yet run)
+     - sign-off gate simulation from all ones and three random starts on
+       the synthesized and final netlists; the four-state reset check on the
+       RTL and the synthesized netlist (``make check-reset-x``)
    * - D7
      - Idle and partial-load ratios that include the 23 mW of macro estimates
        read about 43% whatever the gating.
      - serious
      - The ratios use standard-cell power only.
-     - power-ratio script with ``test=idle`` and ``test=partial`` (not yet
-       run: needs the routed design)
+     - power-ratio check with ``test=idle`` and ``test=partial`` on the
+       final netlist with sign-off's parasitics (``make check-stdcell-power``)
    * - D8
      - M6 and M8 both run horizontally. With unrelated pitches or offsets, few
        via stacks form and the lower grid is cut off.
      - serious
      - Each M8 strap lies over an M6 strap, and the stacks use unreserved M7
        tracks.
-     - sign-off grid and ir checks (not yet run: need the routed design)
+     - sign-off grid and ir checks on the routed layout (run ``final-1``:
+       1.62% drop); the first grid, with M8 at four times the M6 pitch, read
+       3.61% and was changed (run record *Static drop over 3%*)
    * - M1
      - ``rst_n`` falls with ``tvalid`` high; if ``tready`` and the skid buffer
        clear on the same edge, a beat is taken as the buffer clears.

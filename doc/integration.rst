@@ -33,19 +33,19 @@ Boundary
        so it must arrive within the input budget.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``scan_en`` low in functional mode. Eight chains, four for each lane,
-       of 1,537 or 1,538 flip-flops each (placed design ``place-2``); the
+       of 1,537 or 1,538 flip-flops each (run ``final-1``); the
        scan flops have only an inverting output, so a chain inverts the data
        of every second flop it passes.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin, so the chip's timing must add the block's insertion
-delay. That delay will be given here once the clock tree is built.
+delay: 236 ps at SS, 179 ps at TT and 148 ps at FF (run ``final-1``).
 
 Physical
 --------
 
-The core is 211.194 x 140.670 um inside a die of 217.674 x 144.990 um, from
-run ``place-2``. The outline is fixed at RTL freeze. Signals use M2 to M7.
+The core is 211.248 x 140.940 um inside a die of 217.728 x 145.260 um, fixed
+at RTL freeze (commit ``0888f00``). Signals use M2 to M7.
 Every third M7 track over the whole block is blocked inside it and free for
 chip routes, spread evenly across the block. M8 and M9 carry the block's
 power; the supply pins ``VDD`` and ``VSS`` are M9 straps. The chip's grid must
@@ -58,7 +58,9 @@ estimate.
 Views
 -----
 
-``make views`` is to write the GDS, the LEF abstract, SS and FF Liberty
-models (one corner per session, from a constraint file without the
-driving-cell lines), the scan netlist, SPEF and the SDC. It does not exist
-yet, since the block has not been routed.
+``make views`` writes the GDS, the LEF abstract, SS and FF Liberty models
+(one corner per session, from a constraint file without the driving-cell
+lines), the scan netlist, SPEF and the SDC into ``build/views/``. The kit has
+no GDS for the fakeram macros, so the block's GDS holds them as empty cells;
+the chip's GDS merge must supply them. Timing through the SRAMs rests on their
+typical-only views and is an estimate.

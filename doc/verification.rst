@@ -62,7 +62,9 @@ of lines and 99.4% of branches, and caught 30 of 30 mutants over all modules
 and 19 of 20 in control logic. Two mutants were set aside by the command's own
 rule (a RAM's idle pins).
 
-The survivor, number 107, holds the load of the newest centre-row column of
+The whole sign-off run on the frozen RTL (run ``final-1``) gave the same
+figures; its survivor is the same mutant, numbered 106 there. The survivor,
+number 107 in the first run, holds the load of the newest centre-row column of
 the window (``rtl/xeq_window.sv``, line 179) on a drain step, so the column
 takes the centre-row well instead of zero. We read it as a mutant that changes
 no output. A drain step marks that column as outside the row (east mask), and
@@ -80,7 +82,7 @@ Known weaknesses
 * The check that a beat stays unchanged until taken is skipped at edge
   ``k+1`` of a reset.
 * ``scan_out`` is not checked by this bench. Scan shift is tested on the
-  netlist by its own script (not yet written).
+  final netlist by its own check (``make check-scan-shift``).
 * Throughput is measured in the workload run only.
 * No run has a well cut an unknown-command packet. The model sets
   BAD_LENGTH in that case, and the RTL is not compared there.

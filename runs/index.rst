@@ -5,8 +5,10 @@ One row for each run that decided something. Slack is the worst setup slack at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps uncertainty, in
 ps; TNS is the total negative setup slack; hold is the worst hold slack at the
 fast corner. Placement figures use the placer's parasitic estimate and ideal
-clocks. Area is the cell, tap and macro area in um2. A dash means the stage
-did not reach that figure.
+clocks. Area is the cell, tap and macro area in um2 (utilization times core
+area). A dash means the stage did not reach that figure. ``signoff.csv`` holds
+the figures of the last ``signoff run --record`` (run ``final-1``), written by
+that command.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +113,13 @@ did not reach that figure.
      - 0
      - 16,102
      - :doc:`grid_1`, :doc:`signoff_2`
+   * - final-1
+     - RTL of ``0888f00``, flow of ``42c6605``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +37.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 16,047
+     - :doc:`rtl_freeze`, :doc:`signoff_final`

@@ -1,0 +1,18 @@
+name,figure,value
+tania_xeq,bench_idle_end_ns,2855
+tania_xeq,bench_idle_start_ns,128
+tania_xeq,bench_partial_end_ns,7570
+tania_xeq,bench_partial_start_ns,127
+tania_xeq,bench_wells_per_kcycle,957
+tania_xeq,cell_area_um2,8581.53
+tania_xeq,core_area_um2,29773.3
+tania_xeq,die_area_um2,31627.2
+tania_xeq,excepted_endpoints,0
+tania_xeq,exceptions,2
+tania_xeq,hold_slack_ns,0.007881
+tania_xeq,period_ns,0.909
+tania_xeq,power_mw,79.8681
+tania_xeq,setup_slack_ns,0.037313
+tania_xeq,synth_cells,45300
+tania_xeq,timed_endpoints,51376
+tania_xeq,wire_length_um,375229
