@@ -36,8 +36,8 @@ that rest on the SRAMs' typical-only models or power estimates are marked
 | SLVT share | under 32% of cells | 3.6% | own check, `final-1` |
 | Static IR drop | 3% per rail | 1.62% (estimate) | sign-off, `final-1` |
 | Flops behind clock gates | at least 90% | 96.0% | own check, `final-1` |
-| Idle power | at most 15% of full load (standard cells) | IDLE_FIGURE | own check, `final-1` |
-| Partial-load power | at most 40% of full load (standard cells) | PARTIAL_FIGURE | own check, `final-1` |
+| Idle power | at most 15% of full load (standard cells) | 7.7% (2.44 of 31.89 mW, standard cells at TT) | own check, `final-1` |
+| Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | own check, `final-1` |
 | Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | own check, `final-1` |
 | Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | own check, `final-1` |
 
