@@ -31,7 +31,9 @@ MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 POWER_SPEF ?=
 POWER_SDC ?= constraints/tania_xeq.func.sdc
 
-SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) --threads $(CHECK_THREADS)
+TWO_STATE_SIM := $(abspath tools/two_state_sim.sh)
+SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) --threads $(CHECK_THREADS) \
+    --compiler $(TWO_STATE_SIM)
 RESET_X = python3 scripts/reset_x.py --design $(DESIGN_JSON) --liberty $(SLOW_LIBERTY) \
     --macro-models $(MACRO_MODELS) --simulator tools/four_state_sim.sh
 CLOCK_GATING = python3 scripts/clock_gating.py
@@ -39,6 +41,7 @@ SLVT_SHARE = python3 scripts/slvt_share.py
 STDCELL_POWER = python3 scripts/stdcell_power.py --design $(DESIGN_JSON) --sdc $(POWER_SDC) --rc flow/set_rc.tcl \
     --platform $(ASAP7) --lef $(KIT_LEFS) --liberty $(TYPICAL_LIBERTY) $(MACRO_LIBERTY) \
     --sim-liberty $(TYPICAL_LIBERTY) --macro-models $(MACRO_MODELS) --threads $(CHECK_THREADS) \
+    --compiler $(TWO_STATE_SIM) \
     $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 
 .PHONY: own-checks own-checks-cases check-scan-shift check-reset-x check-clock-gating check-slvt-share \

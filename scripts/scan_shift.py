@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--compiler", required=True, help="the two-state simulator's build command, with Verilator's options")
     parser.add_argument("--margin", type=int, default=200, help="cycles shifted beyond twice the longest chain")
     arguments = parser.parse_args()
 
@@ -121,7 +122,7 @@ def main():
     longest = max([len(chain) for chain, _ in chains] + [1])
     cycles = 2 * longest + arguments.margin
     objects = os.path.join(arguments.build, "obj")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = [arguments.compiler, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "scan_shift_tb", "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
                "--x-assign", "unique", "--x-initial", "unique", "-Mdir", objects,
                os.path.join(SCRIPTS, "scan_shift_tb.sv"), models, os.path.abspath(arguments.netlist)]

@@ -93,7 +93,7 @@ def bench_activity(arguments, design, root, build):
     bench = design["bench"]
     sources = [os.path.join(root, path) for path in bench["files"]]
     objects = os.path.join(build, "obj")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal",
+    command = [arguments.compiler, "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"),
                "--top-module", "power_top", "-j", str(arguments.threads), "--build-jobs", str(arguments.threads),
                "-Mdir", objects, *sources, top, models, os.path.abspath(arguments.netlist),
@@ -184,6 +184,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="the power corner's Liberty")
     parser.add_argument("--sim-liberty", nargs="+", required=True, help="Liberty for the cell models")
     parser.add_argument("--macro-models", nargs="+", required=True)
+    parser.add_argument("--compiler", required=True, help="the two-state simulator's build command, with Verilator's options")
     parser.add_argument("--workload", default="+test=workload")
     parser.add_argument("--idle", default="+test=idle")
     parser.add_argument("--partial", default="+test=partial")

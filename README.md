@@ -75,7 +75,7 @@ The project needs the installed sign-off command `signoff`; only its
 simulation and equivalence tools, their versions and the step each runs are
 listed in [tools/README.rst](tools/README.rst), which also holds everything
 that names them. OpenROAD runs the placed-stage gate and draws the pictures,
-and Verilator runs the scan shift and power simulations.
+and KLayout merges the GDS.
 
 ## Documents
 
