@@ -123,3 +123,13 @@ that command.
      - 0
      - 16,047
      - :doc:`rtl_freeze`, :doc:`signoff_final`
+   * - release-1
+     - ``3b96cf7``, clean clone
+     - make signoff: SIGNOFF PASS, own checks pass
+     - +37.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 16,047
+     - :doc:`release_1`

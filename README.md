@@ -18,7 +18,9 @@ outer edge. Made by `make picture-final` from `flow/picture.tcl`.*
 
 **Signed off:** `signoff run signoff/tania_xeq.toml` gave `SIGNOFF PASS` on
 the frozen RTL (commit `0888f00`) built with the flow of commit `42c6605`
-(run `final-1`), and the project's own checks pass on that layout. Figures
+(run `final-1`), and the project's own checks pass on that layout. `make
+signoff` from a clean clone of commit `3b96cf7` repeated every figure (run
+`release-1`). Figures
 that rest on the SRAMs' typical-only models or power estimates are marked
 (estimate).
 
