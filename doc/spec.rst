@@ -289,6 +289,22 @@ Lane structure
    * - ``xeq_clock_gate``
      - wrapper of the kit's integrated clock gate, test enable on ``scan_en``
 
+The macros stand at these instance paths in the flat netlist (lane 1 sits in
+the generate block ``g_lane1``, which exists only when ``LANES`` is 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lane 0
+     - Lane 1
+   * - line buffers, ``fakeram_256x64``
+     - ``u_lane0.u_front_end.u_line_buffers.u_line_buffer_{0,1,2}.u_macro``
+     - ``g_lane1.u_lane1.u_front_end.u_line_buffers.u_line_buffer_{0,1,2}.u_macro``
+   * - coefficient store, ``fakeram7_64x256``
+     - ``u_lane0.u_coef_store.u_ram.u_macro``
+     - ``g_lane1.u_lane1.u_coef_store.u_ram.u_macro``
+
 Front end
 ~~~~~~~~~
 
