@@ -71,7 +71,8 @@ check-stdcell-power:
 	$(STDCELL_POWER) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --build $(CHECKS_DIR)/stdcell_power
 
 # bad cases
-# Each check must fail on its own bad input, with the failure that the input provokes.
+# Each check must fail on its own bad input, with the failure that the input provokes; a check
+# that merely cannot run does not count.
 CASES := tests/cases
 CASES_DIR := $(CHECKS_DIR)/cases
 expect_failure = status=$$?; cat $(1); test $$status -ne 0 && grep -q $(2) $(1) \
@@ -82,13 +83,13 @@ own-checks-cases:
 	@python3 scripts/netlist_edit.py --case $(CASES)/scan_shift/skipped_flop.json --netlist $(CHECK_NETLIST) \
 	    --output $(CASES_DIR)/skipped_flop.v
 	@$(SCAN_SHIFT) --netlist $(CASES_DIR)/skipped_flop.v --build $(CASES_DIR)/scan_shift \
-	    > $(CASES_DIR)/scan_shift.txt; $(call expect_failure,$(CASES_DIR)/scan_shift.txt,'^FAIL scan shift',scan shift)
+	    > $(CASES_DIR)/scan_shift.txt; $(call expect_failure,$(CASES_DIR)/scan_shift.txt,'^FAIL scan shift: .* of .* flops shifted',scan shift)
 	@$(RESET_X) --patch $(CASES)/reset_x/valid_reset_removed.patch --build $(CASES_DIR)/reset_x \
 	    > $(CASES_DIR)/reset_x.txt; $(call expect_failure,$(CASES_DIR)/reset_x.txt,'^rtl: m0_axis_tvalid unknown',reset X)
 	@$(CLOCK_GATING) --netlist $(CASES)/clock_gating/mostly_ungated.v \
-	    > $(CASES_DIR)/clock_gating.txt; $(call expect_failure,$(CASES_DIR)/clock_gating.txt,'^FAIL clock gating',clock gating)
+	    > $(CASES_DIR)/clock_gating.txt; $(call expect_failure,$(CASES_DIR)/clock_gating.txt,'^FAIL clock gating: .*flops behind a clock gate',clock gating)
 	@$(SLVT_SHARE) --def $(CASES)/slvt_share/too_many_slvt.def \
-	    > $(CASES_DIR)/slvt_share.txt; $(call expect_failure,$(CASES_DIR)/slvt_share.txt,'^FAIL SLVT share',SLVT share)
+	    > $(CASES_DIR)/slvt_share.txt; $(call expect_failure,$(CASES_DIR)/slvt_share.txt,'^FAIL SLVT share: .*% SLVT of',SLVT share)
 	@$(STDCELL_POWER) $$(cat $(CASES)/stdcell_power/busy_idle.args) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	    --build $(CASES_DIR)/stdcell_power > $(CASES_DIR)/stdcell_power.txt; \
 	    $(call expect_failure,$(CASES_DIR)/stdcell_power.txt,'^FAIL standard-cell power: .* idle [0-9.]*%',standard-cell power)
