@@ -54,6 +54,10 @@ file is committed from this run, and later runs are held to it.
    * - Mutants, all / control
      - 30 of 30 / 19 of 20
 
+DRC samples 66 of the die's 330 windows in a run. Two more draws on this
+layout (``--only drc --seed 2`` and ``--seed 3``) also passed, with 29,817
+markers in the 13 rules that stock blocks break too in the second.
+
 The SRAMs have typical timing views only. Paths that touch them are
 estimates, and so are the drop and power figures, which include the SRAM
 power estimates.

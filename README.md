@@ -104,7 +104,8 @@ Open or not done: the SRAMs have typical timing and power views only, so
 their paths, the drop and the power are estimates; the kit has no GDS for
 the fakeram macros, so they stand in the GDS as empty cells taken by their
 LEF pins; DRC samples 66 of 330 windows in each run (three draws passed on
-the layout before the freeze, one on the frozen one); one mutant survives
+the frozen layout: the default and `--seed 2` and `3`, about 60% of the die
+at most, since draws may overlap); one mutant survives
 that we read as changing no output (`doc/verification.rst`). No ECO has been
 asked for. Flat timing across a hierarchy does not apply, since the block is
 hardened flat and the sign-off command times it whole.
