@@ -50,7 +50,7 @@ SETTINGS_flow = LANES=$(LANES) FLOW_HOME=$(FLOW_HOME) CTS_TREE_LIMITS=$(CTS_TREE
 FLOW_SETTINGS := $(call hashed,flow/config.mk flow/set_rc.tcl flow/export.tcl $(FLOW_SDC)) \
     $(HASH_DIR)/settings-flow.txt
 
-FLOORPLAN_INPUTS := $(call hashed,$(SYNTH_NETLIST) flow/outline.tcl flow/pins.tcl flow/post_floorplan.tcl \
+FLOORPLAN_INPUTS := $(call hashed,$(SYNTH_NETLIST) flow/pre_floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl) $(FLOW_SETTINGS)
 $(call hashed,$(SYNTH_NETLIST)): $(SYNTH_NETLIST)
 
@@ -110,7 +110,7 @@ check-layout-cases:
 	@python3 scripts/check_layout.py --floorplan $(CHECK_CASES)/bad_layout.def --placed $(CHECK_CASES)/bad_layout.def \
 	    --config $(CHECK_CASES)/bad_config.mk > $(BUILD)/check_layout_cases.txt; \
 	status=$$?; cat $(BUILD)/check_layout_cases.txt; test $$status -eq 1
-	@for name in utilization outline_core macro_count "macro u_lane0" "macro u_lane1" pins routing_layers \
+	@for name in utilization outline_core macro_count "macro u_lane0" "macro u_lane1" pins routing_layers outline_die outline_settings \
 	    m7_reservation scan_flops scan_chains scan_enable; do \
 	    grep -q "^FAIL $$name" $(BUILD)/check_layout_cases.txt || { echo "missed: $$name"; exit 1; }; \
 	done

@@ -504,6 +504,36 @@ frozen scan netlist. The macros alone take 7,326 um2 (six
 ``fakeram_256x64`` of 16.72 x 42.00 um and two ``fakeram7_64x256`` of
 33.25 x 46.80 um).
 
+The outline was fixed at RTL freeze and is set as numbers in the flow
+settings, so a later change of synthesis or an ECO cannot move it. The frozen
+netlist gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells, with flops at the size of their scan twins
+     - 8,014.0 um2
+   * - Taps (about 4,403)
+     - 128.4 um2
+   * - Macros
+     - 7,325.6 um2
+   * - ``A``
+     - 15,468.0 um2
+   * - ``sqrt(1.5 A / 0.52)``
+     - 211.23 um, snapped to 211.248 um on the site grid
+   * - Core
+     - 211.248 x 140.940 um at (3.240, 2.160), 51.95% starting utilization
+   * - Die
+     - 217.728 x 145.260 um
+
+The core height is 522 rows of 0.270 um, and the margins
+(3.240 um east and west, 2.160 um north and south) keep the core corner on the
+row, site and M4/M5 track grids and the die at 3:2. The layout check holds the
+die and core to these numbers and the starting utilization to 52% within one
+point.
+
 Lane 0 takes the south half and lane 1 the north half, mirrored about the
 centre line (lane 1's macros in MX).
 

@@ -29,10 +29,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # floorplan
-export TARGET_UTILIZATION = 0.52
+# The outline was fixed at RTL freeze from the frozen scan netlist (52% starting utilization,
+# 3:2); a hard macro's outline is set at chip level, so no netlist may move it.
+export CORE_AREA = 3.240 2.160 214.488 143.100
+export DIE_AREA = 0 0 217.728 145.260
 # Synthesis buffers go before placement, which builds its own trees.
 export REMOVE_ABC_BUFFERS = 1
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

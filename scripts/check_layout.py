@@ -9,8 +9,9 @@ import re
 import sys
 
 UTILIZATION = (51.0, 53.0)
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+DIE_UM = (0.0, 0.0, 217.728, 145.26)
+CORE_UM = (3.24, 2.16, 214.488, 143.1)
+OUTLINE_TOLERANCE_UM = 0.0005
 HALO_UM = 2.0
 CHANNEL_UM = (9.5, 10.5)
 FLUSH_UM = 0.05
@@ -158,9 +159,14 @@ def check_floorplan(design, sizes, classes, report):
     report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
                  f"{utilization:.2f}% of a {width:.3f} x {height:.3f} um core (target 52 +- 1)")
 
-    die_width, die_height = design.um(design.die[2] - design.die[0]), design.um(design.die[3] - design.die[1])
-    for label, ratio in (("core", width / height), ("die", die_width / die_height)):
-        report.check(f"outline_{label}", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE, f"{label} aspect {ratio:.4f} (3:2)")
+    for label, box, expected in (("core", core, CORE_UM), ("die", design.die, DIE_UM)):
+        box_um = tuple(design.um(value) for value in box)
+        same = all(abs(value - goal) <= OUTLINE_TOLERANCE_UM for value, goal in zip(box_um, expected))
+        report.check(f"outline_{label}", same, f"{label} {box_text(box_um)}, fixed at {box_text(expected)}")
+
+
+def box_text(box):
+    return "(" + " ".join(f"{value:.3f}" for value in box) + ")"
 
 
 def macro_boxes(design, sizes, classes):
@@ -276,6 +282,17 @@ def check_settings(settings, report):
     if not re.fullmatch(r"M[2-7]", clock_layer):
         problems.append(f"MIN_CLK_ROUTING_LAYER = {clock_layer}")
     report.check("routing_layers", not problems, "; ".join(problems) or f"signals on {LAYERS[0]} to {LAYERS[1]}")
+
+    problems = []
+    for key, expected in (("CORE_AREA", CORE_UM), ("DIE_AREA", DIE_UM)):
+        try:
+            values = tuple(float(value) for value in settings[key].split())
+        except (KeyError, ValueError):
+            problems.append(f"{key} = {settings.get(key)}, fixed numbers expected")
+            continue
+        if len(values) != 4 or any(abs(value - goal) > OUTLINE_TOLERANCE_UM for value, goal in zip(values, expected)):
+            problems.append(f"{key} = {settings[key]}, {box_text(expected)} expected")
+    report.check("outline_settings", not problems, "; ".join(problems) or "core and die fixed in the flow settings")
 
 
 def check_reservation(design, report):
