@@ -312,6 +312,9 @@ Where requests meet
    * - FLUSH followed by wells
      - The next well starts a frame and sets ``L`` again. Updates pending at
        the flush land at their usual well counts.
+   * - A packet with an unknown command cut by a well beat
+     - BAD_COMMAND is set by the header and BAD_LENGTH by the cut. The well is
+       processed as usual, and the next configuration beat is a header.
 
 Reset
 -----

@@ -45,7 +45,8 @@ Runs
        during a flush and during the preset; ``tvalid`` high in the first cycle
        after each
    * - ``test=malformed``
-     - every status bit provoked alone and together, checked by READ_STATUS
+     - every status bit provoked alone and together, checked by READ_STATUS;
+       unknown-command packets cut by wells
    * - ``test=rows``
      - row lengths 16, 17, 23 and 512, both row parities, mid-row flushes
    * - ``test=saturation``
@@ -76,13 +77,17 @@ Known weaknesses
 ----------------
 
 * The model and the bench were written by one author. A misreading of the
-  specification common to both would not be seen. A second reading in another
-  language, kept outside the repository, agreed on about 70,000 beats.
+  specification common to both would not be seen.
 * A reset shorter than three clock edges is not driven.
 * The check that a beat stays unchanged until taken is skipped at edge
   ``k+1`` of a reset.
 * ``scan_out`` is not checked by this bench. Scan shift is tested on the
   final netlist by its own check (``make check-scan-shift``).
 * Throughput is measured in the workload run only.
-* No run has a well cut an unknown-command packet. The model sets
-  BAD_LENGTH in that case, and the RTL is not compared there.
+* ``test=malformed`` cuts unknown-command packets by wells in three places
+  (after inner beats, right after the header, and by a row's last well), and
+  every output beat and status word is compared with the model. The status
+  words are also held to the planned value (BAD_COMMAND and BAD_LENGTH), so a
+  fault shared by the model and the RTL fails there. A cut during a flush, by
+  a start-of-frame well or while the output is stalled is not driven, and only
+  one seed is run.
