@@ -69,7 +69,8 @@ $(call hashed,$(GRT_DEF)): $(GRT_DEF)
 FINAL_INPUTS := $(call hashed,$(ROUTE_DEF)) $(FLOW_SETTINGS)
 $(call hashed,$(ROUTE_DEF)): $(ROUTE_DEF)
 
-VIEWS_INPUTS := $(call hashed,$(FINAL_GDS) flow/views.tcl $(FLOW_SDC))
+VIEWS_INPUTS := $(call hashed,$(FINAL_GDS) flow/views.tcl constraints/tania_xeq.func.sdc constraints/tania_xeq.shift.sdc \
+    scripts/abstract_lef.py scripts/scan_chains.py scripts/scan_shift.py scripts/netlist.py)
 $(call hashed,$(FINAL_GDS)): $(FINAL_GDS)
 
 # stages
@@ -98,9 +99,12 @@ early: $(PLACE_DEF)
 # sign-off of the whole block from its sources, then the project's own checks
 # The own checks run whatever the verdict, and the target fails if either fails.
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(VIEWS)
 	signoff run signoff/tania_xeq.toml -j $(THREADS) --out $(BUILD)/signoff/full; \
-	status=$$?; $(MAKE) own-checks POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef && exit $$status
+	status=$$?; \
+	$(MAKE) own-checks POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
+	$(MAKE) handoff-checks || status=1; \
+	exit $$status
 
 include tools/tools.mk
 
@@ -118,3 +122,23 @@ check-layout-cases:
 
 include scripts/project.mk
 include scripts/checks.mk
+
+# hand-off views: the abstract, the Liberty models and the scan chains, with their checks
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SIGNOFF_RUN := $(BUILD)/signoff/full
+include scripts/abstract.mk
+include scripts/handoff.mk
+
+# The checks of the hand-off views, each with its bad cases, all run whatever fails.
+.PHONY: handoff-checks update-views
+handoff-checks: $(VIEWS)
+	@status=0; \
+	for check in check-abstract check-abstract-cases check-liberty check-liberty-cases scan-chains-cases; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The committed views are copies of the built ones; sign-off holds the two equal ([[rebuilt]]).
+update-views: $(VIEWS)
+	cp $(VIEWS_DIR)/tania_xeq.lef $(VIEWS_DIR)/tania_xeq_ss.lib $(VIEWS_DIR)/tania_xeq_ff.lib views/

@@ -10,6 +10,10 @@ read_db $::env(VIEW_ODB)
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 } else {
+    # The handed-off constraints hold each mode's case analysis, as sign-off reads them.
+    if {$::env(VIEW) eq "sdc"} {
+        set ::env(SIGNOFF_MODE) 1
+    }
     set ::clock_tree_built 1
     source $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]

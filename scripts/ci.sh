@@ -38,6 +38,9 @@ step place-gate make place-gate
 step layout make check-layout
 step layout-cases make check-layout-cases
 
+# the hand-off checks on their bad cases (the views themselves come only from routing)
+step liberty-cases make check-liberty-cases
+
 # placed netlist against the RTL
 step equivalence make equiv
 

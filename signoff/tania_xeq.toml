@@ -31,3 +31,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+[[rebuilt]]
+committed = "views/tania_xeq.lef"
+built = "build/views/tania_xeq.lef"
+
+[[rebuilt]]
+committed = "views/tania_xeq_ss.lib"
+built = "build/views/tania_xeq_ss.lib"
+
+[[rebuilt]]
+committed = "views/tania_xeq_ff.lib"
+built = "build/views/tania_xeq_ff.lib"
