@@ -102,7 +102,8 @@ early: $(PLACE_DEF)
 signoff: $(FINAL_GDS) $(VIEWS)
 	signoff run signoff/tania_xeq.toml -j $(THREADS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
-	$(MAKE) own-checks POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
+	$(MAKE) own-checks own-checks-cases POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
+	$(MAKE) power-figures power-figures-cases || status=1; \
 	$(MAKE) handoff-checks || status=1; \
 	exit $$status
 
@@ -129,6 +130,10 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_RUN := $(BUILD)/signoff/full
 include scripts/abstract.mk
 include scripts/handoff.mk
+
+# the three power figures, from the standard-cell power check's activity
+POWER_FIGURES_SPEF := $(BUILD)/signoff/full/parasitics/TT.spef
+include scripts/power.mk
 
 # The checks of the hand-off views, each with its bad cases, all run whatever fails.
 .PHONY: handoff-checks update-views
