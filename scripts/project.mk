@@ -24,3 +24,10 @@ picture-final: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_RESOLUTION=0.25 \
 	    PICTURE_PNG=$(abspath doc/pictures/final.png) openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_RESULTS)/picture_final.log 2>&1
+
+# clock tree by level, leaf and gate, and the hold cells by path class, of the final layout
+.PHONY: clock-tree-report
+clock-tree-report: $(FINAL_GDS)
+	REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	    openroad -no_init -exit -threads $(THREADS) flow/clock_tree_report.tcl > $(FLOW_RESULTS)/clock_tree.txt 2>&1; \
+	status=$$?; sed -n '/^Clock tree of/,$$p' $(FLOW_RESULTS)/clock_tree.txt | head -40; exit $$status
