@@ -97,10 +97,12 @@ early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
 # sign-off of the whole block from its sources, then the project's own checks
-# The own checks run whatever the verdict, and the target fails if either fails.
+# The own checks run whatever the verdict, and the target fails if either fails. The release run
+# is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(VIEWS)
-	signoff run signoff/tania_xeq.toml -j $(THREADS) --out $(BUILD)/signoff/full; \
+	signoff run signoff/tania_xeq.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
 	$(MAKE) own-checks own-checks-cases POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
 	$(MAKE) power-figures power-figures-cases || status=1; \
