@@ -3,64 +3,282 @@ Integration notes
 
 The chip carries four Tania-XEQ blocks, one per flowcell camera. Each block is
 a hard macro with its own clock input and reset, two input streams on its west
-edge and two output streams on its east edge. This page lists what the chip
-must provide and what it gets. Views that are not built yet are marked so.
+edge and two output streams on its east edge. The chip routes over the blocks
+on reserved M7 tracks, feeds them on M9 and times them from their Liberty
+models. Figures below come from the release run ``release-2`` (see
+``runs/index.rst``) unless another run is named.
 
-Boundary
---------
+Outline and pins
+----------------
+
+The die is 217.728 x 145.260 um with the core at (3.240, 2.160) to
+(214.488, 143.100) um. The outline was fixed at RTL freeze and is set as
+numbers in the flow. Every signal pin sits on the die edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - What the chip must do
-   * - ``clk``
-     - one clock, 909 ps in functional mode, 5 ns in scan shift, at the north
-       edge. The block has no other clock and no clock output.
-   * - ``rst_n``
-     - synchronous to ``clk``, active low, held for at least three edges. It
-       is registered at the pin; the chip needs no synchronizer for it if its
-       source is on ``clk``.
-   * - Input streams
-     - driven from registers of the extraction block, which abuts the west
-       edge. The block's budget assumes the data arrives 365 ps after the
-       clock at the block's registers.
-   * - Output streams
-     - captured by the quality scorer across a channel. The block launches
-       them from registers and leaves 410 ps of the period outside.
-   * - ``m<L>_axis_tready``
-     - reaches about 40 port registers inside the block in the same cycle,
-       so it must arrive within the input budget.
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``scan_en`` low in functional mode. Eight chains, four for each lane,
-       of 1,537 or 1,538 flip-flops each (run ``final-1``); the
-       scan flops have only an inverting output, so a chain inverts the data
-       of every second flop it passes.
+   * - Pins
+     - Edge and layer
+     - Position (um)
+   * - ``s0_axis_*``, 69 pins
+     - west, M4
+     - y 3.132 to 71.676
+   * - ``s1_axis_*``, 69 pins
+     - west, M4
+     - y 73.596 to 142.140
+   * - ``scan_in[7:0]``
+     - west, M4
+     - y 11.676 to 133.596
+   * - ``m0_axis_*``, 37 pins
+     - east, M4
+     - y 3.852 to 70.956
+   * - ``m1_axis_*``, 37 pins
+     - east, M4
+     - y 74.316 to 141.420
+   * - ``scan_out[7:0]``
+     - east, M4
+     - y 12.204 to 133.020
+   * - ``rst_n``, ``clk``, ``scan_en``
+     - north, M5
+     - x 107.868, 108.876, 109.884
+
+Each lane's pins are level with its own logic: lane 0 in the south half and
+lane 1 in the north half. ``views/tania_xeq.lef`` gives every pin's shape.
+
+Routing over the block
+----------------------
+
+The block uses M2 to M7 for signals. Every third M7 track is reserved for the
+chip over the whole height of the block: the vertical M7 tracks start at
+x = 0.016 um with a pitch of 0.064 um, and the reserved ones are tracks 2, 5,
+8 and so on, at x = 0.144 + 0.192 k um for k = 0 to 1133 (1,134 tracks). The
+block has no wire on them. A chip wire of the default M7 width (0.032 um) may
+run straight along a reserved track across the block. It may not drop vias
+there, since M6 and M8 are obstructed.
+
+The abstract obstructs M1 to M6 and M8 over the whole block, cut back by the
+layer's spacing around each signal pin. On M7 it leaves a strip of 0.176 um
+open along each reserved track (the wire and 0.072 um either side, the
+spacing next to a wide obstruction) and obstructs the rest. A test route over
+the block in a scratch top showed the detailed router using the strips on
+their tracks. OpenROAD's global router did not use them: it merges a block's
+obstructions on a layer into one box. A chip routed with it needs route guides
+over the block; this has not been tried.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 20 vertical
+straps 1.6 um wide, at x = 5.940 + 10.8 k um (k = 0 to 19), from y = 2.151 um
+to the top of the core. VSS takes the first strap (x = 5.940 um) and VDD the
+second, alternating, so each net has ten straps at a pitch of 21.6 um. The chip
+joins them on M9. M8 lies under them, horizontal and obstructed in the
+abstract; M9 between the straps is left open in the abstract.
+
+The static drop of the block's own grid is 1.62% of the supply (run
+``final-1``, sign-off's IR check), fed along all the M9 straps and taking
+2.5 mW for each line buffer and 4 mW for each coefficient store from the
+specification. Sign-off adds those figures to the SRAM models' own power
+(3.1 mW an instance), so the drop counts the macros at 5.6 and 7.1 mW. The
+chip's own drop from its bumps to the straps comes on top of the block's, and
+the 3% limit is shared between the two levels.
+
+Keep-outs and halos
+-------------------
+
+The macros sit inside the block with 2 um halos, so nothing of the block's
+macros reaches its edge. The chip needs no keep-out around the block beyond
+its own spacing rules. There is no placement inside the block.
+
+Clock
+-----
+
+``clk`` is the only clock: 909 ps in mode ``func`` and 5 ns in mode
+``shift``. The block has no clock output. The clock reaches the register clock
+pins after the block's tree, as below (sign-off's timing views, mode ``func``,
+12,297 registers, with a BUFx2 driving ``clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Minimum (ps)
+     - Maximum (ps)
+   * - SS
+     - 236.4
+     - 226.1
+     - 252.6
+   * - FF
+     - 147.5
+     - 139.3
+     - 156.2
+
+The four blocks' clocks are balanced at the chip by these arrivals. The tree
+uses LVT buffers only, so its delay follows the flops' across corners.
+
+Port budgets
+------------
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin, so the chip's timing must add the block's insertion
-delay: 236 ps at SS, 179 ps at TT and 148 ps at FF (run ``final-1``).
+not from the ``clk`` pin.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
 
-The core is 211.248 x 140.940 um inside a die of 217.728 x 145.260 um, fixed
-at RTL freeze (commit ``0888f00``). Signals use M2 to M7.
-Every third M7 track over the whole block is blocked inside it and free for
-chip routes, spread evenly across the block. M8 and M9 carry the block's
-power; the supply pins ``VDD`` and ``VSS`` are M9 straps. The chip's grid must
-connect to them from above.
+   * - Path
+     - Left outside the block
+     - Inside the block
+   * - Input stream to the first register
+     - 365 ps
+     - 909 - 27 - 365 = 517 ps
+   * - Last register to an output stream
+     - 410 ps
+     - 909 - 27 - 410 = 472 ps
 
-The eight SRAM macros are modelled as dissipating 2.5 mW per line buffer and
-4 mW per coefficient store. Every power figure that includes them is an
-estimate.
+``m<L>_axis_tready`` reaches the free count and read pointer of the output
+queue in the same cycle and has the least slack of any input (61.6 ps at SS).
+It must arrive within the input budget like the data. The lane never lowers
+``m<L>_axis_tvalid`` or changes a beat before it is taken, and raises
+``s<L>_axis_tready`` without waiting for ``s<L>_axis_tvalid`` (the interface
+specification gives the handshakes).
+
+The SS Liberty model has every port's arc: setup and hold to ``clk`` for each
+of the 148 inputs, and a clock-to-output arc for each of the 82 outputs (make
+``check-liberty``). Its arcs start at the ``clk`` pin, so they contain the
+tree's insertion delay. An input's setup arc plus 365 ps, or an output's
+clock-to-output arc plus 410 ps, therefore differs from sign-off's port slack
+by about the 236 ps mean arrival. After that shift the two agree within 10 to
+20 ps at the same input slew; the model leaves out the 5% derates and the
+reconvergence credit, and its worst table entry assumes a 319 ps slew. The
+least output margin in the model is ``m0_axis_tuser`` at 24.7 ps (with the
+27 ps uncertainty counted), and every port is within its budget.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous to ``clk`` and active low. It is registered at the
+pin, so the chip needs no synchronizer if its source is on ``clk``. The
+specification (section Reset) gives its timing. ``scan_en`` is low in mode
+``func``. The eight chains are listed in ``build/views/tania_xeq.scan_chains.txt``
+(``make views``), one line a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Out after L shifts
+   * - 0 to 6
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - 1,537 each
+     - inverted
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 1,538
+     - equal
+
+The scan flops have only an inverting output, and inverters on the way add
+3 to 19 more inversions a chain. ``scan_en`` also holds every clock gate open
+through its test enable.
+
+Power figures
+-------------
+
+Power is taken at TT (0.7 V, 25 C) with the sign-off parasitics, the activity
+of each bench run on the final netlist and no glitches
+(``make power-figures``). The SRAM figures rest on their typical-only models
+and are estimates, and so is every total that holds them.
+
+.. list-table:: One block, mW
+   :header-rows: 1
+
+   * - Load
+     - Total (estimate)
+     - SRAMs (estimate)
+     - Standard cells
+     - Clock
+     - Internal
+     - Switching
+     - Leakage
+   * - Full (``test=workload``)
+     - 56.70
+     - 24.81
+     - 31.89
+     - 6.22
+     - 20.03
+     - 11.78
+     - 0.08
+   * - Idle (``test=idle``)
+     - 27.15
+     - 24.71
+     - 2.44
+     - 1.32
+     - 1.49
+     - 0.85
+     - 0.11
+   * - Partial (``test=partial``)
+     - 33.85
+     - 24.74
+     - 9.12
+     - 2.49
+     - 5.75
+     - 3.28
+     - 0.09
+
+Internal, switching and leakage split the standard cells; clock is the cells
+of the clock network (tree buffers, gates), whose share is also in internal
+and switching. The chip's four blocks draw four times these figures: 226.8 mW
+at full load (127.6 mW of standard cells), 108.6 mW idle (9.8 mW) and
+135.4 mW at partial load (36.5 mW).
+
+The SRAM models charge about 2.96 mW of internal power an instance on every
+clock edge, whether the macro is enabled or not, plus 0.13 mW of leakage. So a
+line buffer draws 3.1 mW in every load against the 2.5 mW that the drop
+analysis assumes, and a coefficient store 3.1 mW against 4 mW. Sign-off's own
+power figure (79.87 mW in run ``final-1``) adds the assumed 23 mW to the
+models' 24.9 mW, so it counts the macros twice; the figures above use the
+models alone.
 
 Views
 -----
 
-``make views`` writes the GDS, the LEF abstract, SS and FF Liberty models
-(one corner per session, from a constraint file without the driving-cell
-lines), the scan netlist, SPEF and the SDC into ``build/views/``. The kit has
-no GDS for the fakeram macros, so the block's GDS holds them as empty cells;
-the chip's GDS merge must supply them. Timing through the SRAMs rests on their
-typical-only views and is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS
+     - ``build/views/tania_xeq.gds``
+     - ``make views``
+   * - LEF abstract
+     - ``views/tania_xeq.lef`` (committed), ``build/views/tania_xeq.lef``
+     - ``make views``, checked by ``make check-abstract``
+   * - Liberty, SS and FF, mode ``func``
+     - ``views/tania_xeq_ss.lib``, ``views/tania_xeq_ff.lib`` (committed)
+     - ``make views``, checked by ``make check-liberty``
+   * - Scan netlist
+     - ``build/views/tania_xeq.v``
+     - ``make views``
+   * - SPEF
+     - ``build/views/tania_xeq.spef``
+     - ``make views``
+   * - SDC, modes ``func`` and ``shift``
+     - ``build/views/tania_xeq.func.sdc``, ``build/views/tania_xeq.shift.sdc``
+     - ``make views``
+   * - Scan chains
+     - ``build/views/tania_xeq.scan_chains.txt``
+     - ``make views``
+
+The Liberty models are written one corner a session, from constraints
+without ``set_driving_cell``, so that neither the other corner's delays nor
+the clock port's driver enter the arcs. The kit has one set of extraction
+rules, so one SPEF serves every corner, as in sign-off. The kit has no GDS for
+the fakeram macros, so the block's GDS holds them as empty cells and the
+chip's GDS merge must supply them. Timing through the SRAMs rests on their
+typical-only views and is an estimate. ``make update-views`` copies the built
+LEF and Liberty models into ``views/``, and sign-off holds the committed
+copies equal to the built ones.
