@@ -76,13 +76,13 @@ second, alternating, so each net has ten straps at a pitch of 21.6 um. The chip
 joins them on M9. M8 lies under them, horizontal and obstructed in the
 abstract; M9 between the straps is left open in the abstract.
 
-The static drop of the block's own grid is 1.62% of the supply (run
-``final-1``, sign-off's IR check), fed along all the M9 straps and taking
-2.5 mW for each line buffer and 4 mW for each coefficient store from the
-specification. Sign-off adds those figures to the SRAM models' own power
-(3.1 mW an instance), so the drop counts the macros at 5.6 and 7.1 mW. The
-chip's own drop from its bumps to the straps comes on top of the block's, and
-the 3% limit is shared between the two levels.
+The static drop of the block's own grid is 1.62% of the supply (sign-off's IR
+check), fed along all the M9 straps and taking 2.5 mW for each line buffer and
+4 mW for each coefficient store from the specification. Sign-off adds those
+figures to the SRAM models' own power (3.1 mW an instance), so the drop counts
+the macros at 5.6 and 7.1 mW. The chip's own drop from its bumps to the straps
+comes on top of the block's, and the 3% limit is shared between the two
+levels.
 
 Keep-outs and halos
 -------------------
@@ -238,7 +238,7 @@ The SRAM models charge about 2.96 mW of internal power an instance on every
 clock edge, whether the macro is enabled or not, plus 0.13 mW of leakage. So a
 line buffer draws 3.1 mW in every load against the 2.5 mW that the drop
 analysis assumes, and a coefficient store 3.1 mW against 4 mW. Sign-off's own
-power figure (79.87 mW in run ``final-1``) adds the assumed 23 mW to the
+power figure (79.87 mW) adds the assumed 23 mW to the
 models' 24.9 mW, so it counts the macros twice; the figures above use the
 models alone.
 

@@ -133,3 +133,45 @@ that command.
      - 0
      - 16,047
      - :doc:`release_1`
+   * - cts-hb
+     - work tree after ``07aa276``
+     - GDS, flow's own report only
+     - +23.5 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - -
+     - 16,039
+     - :doc:`clock_tree`
+   * - final-2
+     - work tree of ``77153f7``
+     - make signoff: SIGNOFF PASS with the views held by ``[[rebuilt]]``
+     - +37.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 16,047
+     - :doc:`worst_paths`, :doc:`clock_tree`, :doc:`liberty_ports`,
+       :doc:`abstract_lef`
+   * - drc-draws
+     - layout of ``final-1`` and ``final-2``
+     - DRC alone, ``--seed 2`` to ``13``
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`drc_draws`
+   * - release-2
+     - ``e94edaf``, clean clone
+     - make signoff with ``--release``: SIGNOFF PASS, nothing open, own and
+       hand-off checks pass
+     - +37.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 16,047
+     - :doc:`release_2`
