@@ -278,7 +278,10 @@ path through it, traced forward to its end.
      - 1,628
      - 3,292
 
-Of the SRAM cells, 399 serve write data, 53 addresses and 14 the enables.
+The 1,999 hold cells of the ``cts-2`` record were the tree step's repair
+alone on that layout; on the final layout that step adds 1,664 and global
+routing 1,628. Of the SRAM cells, 399 serve write data, 53 addresses and 14
+the enables.
 The repair after the tree uses HB1 to HB4 delay cells. The repair at global
 route finds 375 ends within the 10 ps margin (the worst at -2.95 ps) and uses
 BUFx2 and BUFx4, because that step sets the platform's dont-use list again
