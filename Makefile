@@ -133,6 +133,9 @@ SIGNOFF_RUN := $(BUILD)/signoff/full
 include scripts/abstract.mk
 include scripts/handoff.mk
 
+# seeded DRC draws and the share of the die they checked
+include scripts/drc.mk
+
 # the three power figures, from the standard-cell power check's activity
 POWER_FIGURES_SPEF := $(BUILD)/signoff/full/parasitics/TT.spef
 include scripts/power.mk
