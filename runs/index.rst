@@ -175,3 +175,14 @@ that command.
      - 0
      - 16,047
      - :doc:`release_2`
+   * - release-3
+     - ``6f08eb3``, clean clone, replaced machine
+     - make signoff with ``--release``: SIGNOFF PASS, nothing open, own and
+       hand-off checks pass, every figure as in ``release-2``
+     - +37.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 16,047
+     - :doc:`release_3`
