@@ -155,6 +155,12 @@ reconvergence credit, and its worst table entry assumes a 319 ps slew. The
 least output margin in the model is ``m0_axis_tuser`` at 24.7 ps (with the
 27 ps uncertainty counted), and every port is within its budget.
 
+Hold inside the block is +7.9 ps at FF and +27.4 ps at SS with the block
+timed alone (run ``release-2``). The sign-off command's notes on closing
+(section asap7) report hold inside an ASAP7 block 4 to 6 ps worse in flat
+timing of a chip than alone, so a chip timed flat should expect the FF margin
+to shrink to about 2 ps; it has no more to give.
+
 Reset and scan
 --------------
 
