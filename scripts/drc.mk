@@ -18,8 +18,11 @@ $(BUILD)/signoff/drc_%/report.json: $(FINAL_GDS)
 	signoff run signoff/tania_xeq.toml --only drc --seed $* -j $(DRC_THREADS) --out $(@D) > $(@D).log 2>&1; \
 	    status=$$?; tail -4 $(@D).log; test -f $@ || exit 1; exit $$status
 
+DRC_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
 drc-coverage: drc-draws
-	$(DRC_WINDOWS) --require-all --def $(FINAL_DEF) $(SIGNOFF_RUN) $(DRC_DRAW_DIRS)
+	$(DRC_WINDOWS) --require-all --def $(FINAL_DEF) $(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
+	    $(SIGNOFF_RUN) $(DRC_DRAW_DIRS)
 
 # bad cases: a made-up 30 x 20 um die with draws of its own; two good draws cover it, a third
 # has a clip at a window edge that stays unplaced, and each bad input must fail with the line of
@@ -45,4 +48,13 @@ drc-windows-cases:
 	done
 	@$(call drc_case,uncovered,--require-all --def $(DRC_CASES_DIR)/draws/die.def $(DRC_CASES_DIR)/draws/south)
 	@$(call drc_case,no_die,--def $(DRC_CASES_DIR)/draws/no_die.def $(DRC_CASES_DIR)/draws/south)
+	@$(DRC_WINDOWS) --def $(DRC_CASES_DIR)/draws/die_macro.def --macro-lef $(DRC_CASES_DIR)/draws/block.lef \
+	    $(DRC_CASES_DIR)/draws/south > $(DRC_CASES_DIR)/macro.txt \
+	    || { cat $(DRC_CASES_DIR)/macro.txt; echo "drc-windows-cases: the draw with a macro failed"; exit 1; }
+	@grep -q "^  \.m\.$$" $(DRC_CASES_DIR)/macro.txt && grep -q "1 of the 3 unchecked windows are at least half under one" \
+	    $(DRC_CASES_DIR)/macro.txt || { cat $(DRC_CASES_DIR)/macro.txt; echo "drc-windows-cases: the macro was not found"; exit 1; }
+	@$(call drc_case,macro_no_size,--def $(DRC_CASES_DIR)/draws/die_macro.def \
+	    --macro-lef $(DRC_CASES_DIR)/draws/no_size.lef $(DRC_CASES_DIR)/draws/south)
+	@$(call drc_case,macro_not_placed,--def $(DRC_CASES_DIR)/draws/die.def \
+	    --macro-lef $(DRC_CASES_DIR)/draws/block.lef $(DRC_CASES_DIR)/draws/south)
 	@echo "drc-windows-cases: the good draws covered the die and every bad input failed as expected"

@@ -40,6 +40,49 @@ def die_from_def(path):
     return x1 - x0, y1 - y0
 
 
+def macro_boxes(def_path, lef_paths):
+    """Placed outlines of the macros named in the LEF files, from the DEF's COMPONENTS."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)\s*;", match.group(2), re.M)
+            if not size:
+                raise DrawError(f"{path}: macro {match.group(1)} has no SIZE")
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise DrawError(f"{', '.join(lef_paths)}: no MACRO with a SIZE")
+    with open(def_path) as handle:
+        text = handle.read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M).group(1))
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        raise DrawError(f"{def_path}: no COMPONENTS")
+    boxes = []
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s[^;]*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             components.group(1)):
+        name, master, x, y, orient = match.groups()
+        if master not in sizes:
+            continue
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        x0, y0 = int(x) / dbu, int(y) / dbu
+        boxes.append((name, (x0, y0, x0 + w, y0 + h)))
+    if not boxes:
+        raise DrawError(f"{def_path}: none of the LEF files' macros is placed")
+    return boxes
+
+
+def macro_share(column, row, pitch_x, pitch_y, boxes):
+    x0, y0, x1, y1 = column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y
+    area = 0.0
+    for _, (bx0, by0, bx1, by1) in boxes:
+        area += max(0.0, min(x1, bx1) - max(x0, bx0)) * max(0.0, min(y1, by1) - max(y0, by0))
+    return area / (pitch_x * pitch_y)
+
+
 def locate(low, high, pitch, count, path, axis):
     """The window indices on one axis whose span, widened by the halo, holds the shapes' span.
 
@@ -111,6 +154,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die")
     parser.add_argument("--window-um", type=float, default=10.0)
     parser.add_argument("--require-all", action="store_true", help="fail unless every window was checked")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="a macro LEF (repeat for each), to tell how much of each unchecked window macros cover")
     parser.add_argument("draws", nargs="+", help="output folders of sign-off DRC runs")
     args = parser.parse_args()
 
@@ -122,6 +167,13 @@ def main():
         return 1
     columns, rows = math.ceil(width / args.window_um), math.ceil(height / args.window_um)
     pitch_x, pitch_y = width / columns, height / rows
+    boxes = []
+    if args.macro_lef:
+        try:
+            boxes = macro_boxes(args.def_file, args.macro_lef)
+        except (OSError, AttributeError, DrawError) as error:
+            print(f"ERROR macros: {error}")
+            return 1
     total = columns * rows
     print(f"die {width:.3f} x {height:.3f} um: {columns} x {rows} = {total} windows of {pitch_x:.3f} x {pitch_y:.3f} um")
 
@@ -146,13 +198,24 @@ def main():
             print(f"FAIL {folder}: {violations:g} DRC violations")
             errors += 1
 
-    print("map, north row first (digit: draws that checked the window, . none):")
+    under_macro = {(c, r) for c in range(columns) for r in range(rows)
+                   if boxes and macro_share(c, r, pitch_x, pitch_y, boxes) >= 0.5}
+    print("map, north row first (digit: draws that checked the window, 9 for nine or more; "
+          "unchecked: m at least half under a macro, . otherwise):")
     for row in reversed(range(rows)):
-        cells = (counts.get((column, row), 0) for column in range(columns))
-        print("  " + "".join("." if n == 0 else str(min(n, 9)) for n in cells))
+        line = ""
+        for column in range(columns):
+            n = counts.get((column, row), 0)
+            line += str(min(n, 9)) if n else ("m" if (column, row) in under_macro else ".")
+        print("  " + line)
     covered = len(counts)
     print(f"covered {covered} of {total} windows ({100.0 * covered / total:.1f}%) in {len(args.draws)} draws, "
           f"at least; {unplaced_all} clips left unplaced")
+    unchecked = {(c, r) for c in range(columns) for r in range(rows)} - set(counts)
+    if boxes:
+        print(f"macros: {len(boxes)} placed; {len(under_macro)} windows at least half under one, "
+              f"{len(under_macro & set(counts))} of them checked; "
+              f"{len(unchecked & under_macro)} of the {len(unchecked)} unchecked windows are at least half under one")
     if errors:
         print(f"FAIL {errors} draw(s) unreadable or with violations")
         return 1

@@ -4,7 +4,8 @@
 The die is 30 x 20 um, so the window grid is 3 x 2 windows of 10 um. Each window file holds two
 vertical M3 shapes at the ends of its x span and two horizontal M4 shapes at the ends of its y
 span; a window's clip reaches 0.6 um beyond it, as the sign-off clips do. The draw 'edge' has a
-clip whose shapes lie within the halo of a window edge, which the script leaves unplaced. Nothing here is committed output:
+clip whose shapes lie within the halo of a window edge, which the script leaves unplaced, and
+die_macro.def places a 10 um block over the middle window of the north row. Nothing here is committed output:
 the folder is rebuilt on every run.
 """
 
@@ -54,6 +55,16 @@ def main(out):
     with open(os.path.join(out, "die.def"), "w") as handle:
         handle.write("VERSION 5.8 ;\nDESIGN tania_xeq ;\nUNITS DISTANCE MICRONS 1000 ;\n"
                      "DIEAREA ( 0 0 ) ( 30000 20000 ) ;\nEND DESIGN\n")
+    with open(os.path.join(out, "die_macro.def"), "w") as handle:
+        handle.write("VERSION 5.8 ;\nDESIGN tania_xeq ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                     "DIEAREA ( 0 0 ) ( 30000 20000 ) ;\nCOMPONENTS 2 ;\n"
+                     "- u_block block + FIXED ( 10000 10000 ) N ;\n"
+                     "- u_cell INVx1_ASAP7_75t_L + PLACED ( 1000 1000 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
+    with open(os.path.join(out, "block.lef"), "w") as handle:
+        handle.write("VERSION 5.8 ;\nMACRO block\n  CLASS BLOCK ;\n  SIZE 10.000 BY 10.000 ;\nEND block\n"
+                     "END LIBRARY\n")
+    with open(os.path.join(out, "no_size.lef"), "w") as handle:
+        handle.write("VERSION 5.8 ;\nMACRO block\n  CLASS BLOCK ;\nEND block\nEND LIBRARY\n")
     with open(os.path.join(out, "no_die.def"), "w") as handle:
         handle.write("VERSION 5.8 ;\nDESIGN tania_xeq ;\nUNITS DISTANCE MICRONS 1000 ;\nEND DESIGN\n")
     draw(f"{out}/south", [cell(0, 0), cell(1, 0), cell(2, 0)])
