@@ -41,6 +41,9 @@ step layout-cases make check-layout-cases
 # the hand-off checks on their bad cases (the views themselves come only from routing)
 step liberty-cases make check-liberty-cases
 
+# the DRC window coverage script on its made-up die and bad inputs
+step drc-windows-cases make drc-windows-cases
+
 # placed netlist against the RTL
 step equivalence make equiv
 

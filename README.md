@@ -86,7 +86,8 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with a gate on the placed
 stage (a constraint that matches nothing, an unconstrained endpoint, an
 illegal macro or a supply pin on no net stops it), the floorplan and scan
-check and that check on its bad case in `tests/cases/`, equivalence of the
+check and that check on its bad case in `tests/cases/`, the Liberty check and
+the DRC window coverage script on their bad cases, equivalence of the
 placed netlist with the RTL, and the sign-off command's early check on the
 placed DEF. It ends with a line `N passed, N failed`.
 
