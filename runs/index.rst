@@ -186,3 +186,14 @@ that command.
      - 0
      - 16,047
      - :doc:`release_3`
+   * - drc-draws-2
+     - layout of ``release-3`` (same as ``final-1``), scripts of ``a865785``
+     - DRC alone, default draw and 26 seeds; 249 of 330 windows checked, all
+       clean
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`drc_draws`

@@ -23,7 +23,10 @@ gave `SIGNOFF PASS` with nothing open; every own check, every bad case and the
 hand-off checks passed (run `release-2`, `runs/release_2.rst`). The figures
 below come from that run unless another is named; they equal those of the
 first signed-off layout (`final-1`, RTL frozen at `0888f00`). Figures that
-rest on the SRAMs' typical-only models are marked (estimate).
+rest on the SRAMs' typical-only models are marked (estimate). The same
+release run, repeated on a replaced build machine from a fresh clone of
+commit `6f08eb3`, rebuilt the same block with the recorded figures and the views
+unchanged (run `release-3`, `runs/release_3.rst`).
 
 ## Targets
 
@@ -43,7 +46,7 @@ rest on the SRAMs' typical-only models are marked (estimate).
 | Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | own check, `release-2` |
 | Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | own check, `release-2` |
 | Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | own check, `release-2` |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 13 distinct draws of 66 of 330 windows | sign-off, `final-2` and `runs/drc_draws.rst` |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | sign-off, `release-3` and `drc-draws-2` (`runs/drc_draws.rst`) |
 
 ## Power
 
@@ -99,7 +102,9 @@ views (`make handoff-checks`: abstract, Liberty, scan chains, each with its
 bad cases). `make signoff SIGNOFF_FLAGS=--release` is the release run, in
 which nothing may be open. Single stages: `make synth`, `floorplan`, `place`,
 `place-gate`, `cts`, `grt`, `route`, `final`, `views`, `equiv`, `early`,
-`check-layout`, `clock-tree-report`, `picture-final`. A stage runs again when
+`check-layout`, `clock-tree-report`, `picture-final`; seeded DRC draws and
+the share of the die they checked: `make -j 2 drc-draws DRC_SEEDS="..."`,
+`make drc-coverage`. A stage runs again when
 the content of its inputs changes. `build/` may be a link to a cache folder;
 a clean checkout builds it from scratch.
 
@@ -143,9 +148,11 @@ Open or not done:
   charge the same power on every clock edge, enabled or not.
 - The kit has no GDS for the fakeram macros, so they stand in the GDS as
   empty cells taken by their LEF pins.
-- DRC checks 66 of 330 windows a run. Thirteen distinct draws passed on the
-  final layout; the report does not name its windows, so the share of the
-  die checked is not known (about 95% if the draws are independent).
+- DRC checks 66 of 330 windows a run. 27 draws passed on the final layout
+  and together checked 249 windows (75.5%, read from each run's window
+  clips by `make drc-coverage`); 81 were never drawn, 41 of them at least
+  half under an SRAM macro and most of the rest on the die's edge rows and
+  columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that.
 - OpenROAD's global router does not use the open strips of the abstract over
   reserved M7 tracks; a chip routed with it needs route guides there
   (`runs/abstract_lef.rst`).
