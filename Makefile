@@ -96,8 +96,9 @@ check-layout: $(FLOORPLAN_DEF) $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
-# sign-off of the whole block from its sources, then the project's own checks
-# The own checks run whatever the verdict, and the target fails if either fails. The release run
+# sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database,
+# each followed by the project's own checks
+# Everything runs whatever the verdicts, and the target fails if anything fails. The release run
 # is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -107,6 +108,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) own-checks own-checks-cases POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
 	$(MAKE) power-figures power-figures-cases || status=1; \
 	$(MAKE) handoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 include tools/tools.mk
@@ -152,3 +154,8 @@ handoff-checks: $(VIEWS)
 # The committed views are copies of the built ones; sign-off holds the two equal ([[rebuilt]]).
 update-views: $(VIEWS)
 	cp $(VIEWS_DIR)/tania_xeq.lef $(VIEWS_DIR)/tania_xeq_ss.lib $(VIEWS_DIR)/tania_xeq_ff.lib views/
+
+# release 1.1: the SRAM clock gating ECO
+include scripts/eco.mk
+include scripts/eco_tests.mk
+include tools/eco.mk

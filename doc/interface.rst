@@ -6,6 +6,10 @@ testbench needs is here, and the order of events is defined in the
 specification (sections Order of events and Reset). The two lanes are
 independent and share nothing but the clock, the reset and the scan enable.
 
+Release 1.1 gates the clock of each SRAM macro inside the block. Nothing at
+the ports changes: the port list, the timing budgets, the reset behaviour and
+every beat are those of release 1.0, and this document holds for both.
+
 Ports
 -----
 

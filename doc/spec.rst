@@ -495,6 +495,35 @@ Array Viterbi Decoder Implementation With A Clock-gating Method*, section 3.1. T
 operands from registers that hold when the well's subtile is frozen or nothing
 enters.
 
+SRAM clock gating (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 clocks all eight SRAM macros on every edge, and their models
+charge 1.345 pJ on each edge, enabled or not. Release 1.1 gives each macro a
+clock gate of its own, ``u_gate_macro`` in ``xeq_line_buffer_ram`` and
+``xeq_coef_store_ram``. The gate is enabled by the macro's chip enable, the
+same signal that drives ``ce_in``, and its test enable is ``scan_en``, so the
+macros are clocked on every edge in scan shift as before. A line buffer's
+enable comes from a register. The coefficient store's enable is the OR of its
+read and write enables (the preset, victim, sum and set writes), and the
+coefficient store wrapper takes ``scan_en`` for its gate.
+
+A macro does nothing on an edge without chip enable, so gating changes only
+power. One thing differs inside: a line buffer's read data is now held after a
+cycle without a read, where the macro's model made it unknown. The design
+registers it only in the cycle after a read, as in release 1.0.
+
+The gate's clock pin comes before the macro's, so the enable has less time to
+reach the gate than it had to reach the macro. The budget is the gate's own
+setup (about 80 ps at SS) before its clock pin, which is about 40 ps ahead of
+the macro's. The coefficient store's OR had 240 ps of setup slack at the
+macro's ``ce_in`` in release 1.0, so it meets this without a registered
+enable.
+
+Release 1.1 is made as an ECO on the routed layout of release 1.0
+(the integration notes and the run records give the figures): each macro's own
+clock buffer is replaced by the gate at its place.
+
 Floorplan
 ---------
 
