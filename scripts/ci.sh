@@ -30,6 +30,15 @@ step() {
 step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
 
+# release 1.1: the patched sources, their bench, coverage and mutants, the macro clock checks in
+# every bench run, and those checks and the SRAM clock comparison on their bad inputs
+step eco-sources make eco-sources
+step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-eco-function
+step eco-bench-checks make eco-bench-checks
+step eco-assertion-cases make eco-assertion-cases
+step sram-clocks-cases make sram-clocks-cases
+
 # synthesis, floorplan and placement, then the gate on the placed stage
 step flow make place
 step place-gate make place-gate

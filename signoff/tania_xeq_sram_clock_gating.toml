@@ -31,3 +31,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+# Release 1.1 is an ECO on the routed release 1.0 layout: ports, pin shapes and order, outline and
+# the place of every cell are kept, but for the eight SRAM clock buffers that the gates replace
+# and the small logic cells that two of the gates pushed aside. Those moved by one or two sites
+# or a row; no register, clock buffer or clock gate moved (runs/eco_sram_clock_gating.rst).
+[frozen]
+start = "build/flow/results/asap7/tania_xeq/lanes2/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["sram_clock_buffer_*", "_051056_", "_051062_", "_051063_", "_051064_", "_051065_", "_053237_",
+          "_055086_", "_055167_", "_055168_", "_059190_", "_059191_", "_059258_", "_066065_", "_081268_",
+          "_081269_", "hold3342", "hold3857"]
+reason = "each SRAM clock buffer is replaced by a clock gate four times its width at its place, and the logic cells under the gate move aside"
+
+# cells changed: the eight gates for the eight buffers, and the one tree buffer that drives six of
+# them, one size up to carry their clock pins
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+# clock power of the standard cells, and the whole block, both below release 1.0's sign-off figures
+[[goal]]
+figure = "clock_power_mw"
+max = 6.22
+
+[[goal]]
+figure = "power_mw"
+max = 79.87
