@@ -22,6 +22,9 @@ ECO_ROUTE_INPUTS := $(call hashed,$(ROUTE_DEF) flow/eco_sram_clock_gating.tcl $(
 ECO_FINAL_INPUTS := $(call hashed,$(ECO_RESULTS)/5_route.def) $(FLOW_SETTINGS)
 $(call hashed,$(ECO_RESULTS)/5_route.def): $(ECO_ROUTE_ODB)
 
+eco_write_view = VIEW=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+    VIEW_SDC=$(4) VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_OUT=$(5) \
+    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl > $(5).log 2>&1 || (tail -20 $(5).log; exit 1)
 eco_export_stage = STAGE_ODB=$(ECO_RESULTS)/$(1).odb STAGE_DEF=$(ECO_RESULTS)/$(1).def \
     STAGE_NETLIST=$(ECO_RESULTS)/$(1).v $(PNR_EXE) -exit -no_init flow/export.tcl > $(ECO_RESULTS)/$(1).export.log 2>&1
 
@@ -55,7 +58,6 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_INPUTS)
 $(ECO_VIEWS): $(call hashed,$(ECO_FINAL_GDS) flow/views.tcl constraints/tania_xeq.func.sdc \
     constraints/tania_xeq.shift.sdc scripts/abstract_lef.py scripts/scan_chains.py)
 $(call hashed,$(ECO_FINAL_GDS)): $(ECO_FINAL_GDS)
-$(ECO_VIEWS): FLOW_RESULTS := $(ECO_RESULTS)
 $(ECO_VIEWS):
 	rm -rf $(ECO_VIEWS_DIR)
 	@mkdir -p $(ECO_VIEWS_DIR)
@@ -63,12 +65,12 @@ $(ECO_VIEWS):
 	cp $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/tania_xeq.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS_DIR)/tania_xeq.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS_DIR)/tania_xeq.spef
-	$(call write_view,lef,,$(call flow_libs,SLOW),,$(ECO_VIEWS_DIR)/tania_xeq.bloated.lef)
+	$(call eco_write_view,lef,,$(call flow_libs,SLOW),,$(ECO_VIEWS_DIR)/tania_xeq.bloated.lef)
 	$(MAKE) --no-print-directory abstract-lef VIEWS_DIR=$(ECO_VIEWS_DIR) FINAL_DEF=$(ECO_RESULTS)/6_final.def
-	$(call write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.func.sdc,$(ECO_VIEWS_DIR)/tania_xeq.func.sdc)
-	$(call write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.shift.sdc,$(ECO_VIEWS_DIR)/tania_xeq.shift.sdc)
-	$(call write_view,liberty,ss,$(call flow_libs,SLOW),$(ECO_VIEWS_DIR)/tania_xeq.model.sdc,$(ECO_VIEWS_DIR)/tania_xeq_ss.lib)
-	$(call write_view,liberty,ff,$(call flow_libs,FAST),$(ECO_VIEWS_DIR)/tania_xeq.model.sdc,$(ECO_VIEWS_DIR)/tania_xeq_ff.lib)
+	$(call eco_write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.func.sdc,$(ECO_VIEWS_DIR)/tania_xeq.func.sdc)
+	$(call eco_write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.shift.sdc,$(ECO_VIEWS_DIR)/tania_xeq.shift.sdc)
+	$(call eco_write_view,liberty,ss,$(call flow_libs,SLOW),$(ECO_VIEWS_DIR)/tania_xeq.model.sdc,$(ECO_VIEWS_DIR)/tania_xeq_ss.lib)
+	$(call eco_write_view,liberty,ff,$(call flow_libs,FAST),$(ECO_VIEWS_DIR)/tania_xeq.model.sdc,$(ECO_VIEWS_DIR)/tania_xeq_ff.lib)
 	$(call view_header,$(ECO_VIEWS_DIR)/tania_xeq_ss.lib)
 	$(call view_header,$(ECO_VIEWS_DIR)/tania_xeq_ff.lib)
 	$(MAKE) --no-print-directory scan-chains VIEWS_DIR=$(ECO_VIEWS_DIR) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
