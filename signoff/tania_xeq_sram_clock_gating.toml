@@ -66,3 +66,16 @@ max = 6.22
 [[goal]]
 figure = "power_mw"
 max = 79.87
+
+# release 1.1 hand-off views; release 1.0's stay held by its own configuration
+[[rebuilt]]
+committed = "views/release_1.1/tania_xeq.lef"
+built = "build/eco/sram_clock_gating/views/tania_xeq.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/tania_xeq_ss.lib"
+built = "build/eco/sram_clock_gating/views/tania_xeq_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/tania_xeq_ff.lib"
+built = "build/eco/sram_clock_gating/views/tania_xeq_ff.lib"
