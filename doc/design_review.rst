@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time, also before any run, on the
-ordering rules. Each row gives the failing case, its severity, the change to
+ordering rules. The release 1.1 ECO (rows E1 to E4) was reviewed once before
+its scripts were written, with the released project at hand. Each row gives the failing case, its severity, the change to
 the specification or the reason for none, and the bench run or script that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -129,3 +130,37 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        packet. The three-cycle replacement keeps the throughput goal.
      - ``test=short`` (A, B, C x8, A and other runs of one to nine wells,
        with whole-set writes and readbacks among them)
+   * - E1
+     - A clock gate in series behind each SRAM's clock buffer clocks the macro
+       about 33 ps later at FF and 68 ps later at SS, against inputs that need
+       50 ps of hold, and a small gate drives the 27 fF pin at about 103 ps of
+       slew.
+     - serious
+     - The gate replaces the buffer at its place, from the buffer's input net,
+       in a size of the ICGx5p33DC footprint.
+     - ``make sram-clock-reports``: hold at every SRAM input and the macro
+       clock slew at SS and FF, before and after (run ``eco-1``)
+   * - E2
+     - A window of arrivals taken from an older tree lets a macro move by 13 ps
+       while its hold-repaired inputs lose that much.
+     - serious
+     - Each macro's arrival is measured on the release 1.0 layout and held
+       within 3 ps of its own value. Six gates share one tree net, so that
+       net's buffer goes up a size, and each gate takes the size of its
+       footprint that keeps its macro's arrival.
+     - ``make sram-clock-reports`` and ``make eco-gate-sizes`` (runs
+       ``eco-sizes-1`` and ``eco-1``)
+   * - E3
+     - The power targets measure the macro models' 1.345 pJ on every edge,
+       which a real macro would not charge on an edge without chip enable.
+     - serious
+     - The totals are stated as resting on the models, and the standard
+       cells' clock power is given on its own.
+     - ``make eco-power-figures``: the three loads with macro, clock and other
+       standard-cell power apart (run ``eco-1``)
+   * - E4
+     - A configuration would need a locked limits file of its own name.
+     - none
+     - None: a configuration that includes ``tania_xeq.limits.toml`` under
+       another name passes the lock check.
+     - CI's lock check on ``signoff/tania_xeq_sram_clock_gating.toml``

@@ -70,7 +70,8 @@ def main():
     parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
 
-    root = os.path.dirname(os.path.abspath(arguments.design))
+    # design.json names its files from the project's root, where make runs, wherever the file lies.
+    root = os.getcwd()
     try:
         with open(arguments.design) as handle:
             design = json.load(handle)

@@ -195,7 +195,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    root = os.path.dirname(os.path.abspath(arguments.design))
+    # design.json names its files from the project's root, where make runs, wherever the file lies.
+    root = os.getcwd()
     os.makedirs(arguments.build, exist_ok=True)
     try:
         with open(arguments.design) as handle:
