@@ -3,8 +3,8 @@
 # driven from the buffer's input net, enabled by the macro's chip enable and test-enabled from
 # the scan enable net of the gate that clocks the macro's read data register. Each gate is placed
 # beside its old buffer, on fill where that leaves room, and only logic cells next to it may move.
-# Then the touched nets are routed again, the gaps are filled and the database is saved for the
-# final report.
+# Then the touched nets are routed again, hold cells go where the change took hold margin, the
+# gaps are filled and the database is saved for the final report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START) 5_route.sdc
@@ -197,56 +197,50 @@ dict for {net_name count} $gate_inputs {
 global_connect
 
 # legalization around the gates
-# Fill within a few microns of a gate is taken out, and only the logic cells under a gate may
-# move. Fill that still fits afterwards goes back under its own name.
-set window [expr {3 * $dbu}]
-proc under_gate {inst gates} {
+# The fill goes (it comes back at the end), every cell is locked but the logic cells under a gate
+# or a resized buffer, and those move to the nearest free sites.
+proc under {inst cells} {
     set box [$inst getBBox]
-    foreach gate $gates {
-        set gate_box [$gate getBBox]
-        if {[$box yMin] == [$gate_box yMin] && [$box xMin] < [$gate_box xMax] && [$box xMax] > [$gate_box xMin]} {
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$box yMin] == [$cell_box yMin] && [$box xMin] < [$cell_box xMax] && [$box xMax] > [$cell_box xMin]} {
             return 1
         }
     }
     return 0
 }
 
-proc near_gate {inst gates window} {
-    lassign [$inst getLocation] x y
-    foreach gate $gates {
-        lassign [$gate getLocation] gate_x gate_y
-        if {abs($x - $gate_x) <= $window && abs($y - $gate_y) <= $window} {
-            return 1
+proc lock_placed {except} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $except $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    return 0
+    return $locked
 }
 
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+remove_fillers
 set placed_cells [concat $gates $resized]
-set saved_fill {}
+set movable {}
 set locations {}
-set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $placed_cells $inst] >= 0} continue
-    set near [near_gate $inst $placed_cells $window]
-    if {$near && [is_fill $inst]} {
-        lappend saved_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        odb::dbInst_destroy $inst
-        continue
-    }
     dict set locations [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && !($near && ![stays $inst] && [under_gate $inst $placed_cells])} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[$inst getPlacementStatus] eq "PLACED" && ![stays $inst] && [under $inst $placed_cells]} {
+        lappend movable $inst
     }
 }
+set locked [lock_placed $movable]
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $placed_cells {
-    $inst setPlacementStatus PLACED
-}
+unlock $locked
 
 set moved {}
 dict for {name location} $locations {
@@ -260,46 +254,54 @@ dict for {name location} $locations {
     }
 }
 utl::report "ECO: [llength $moved] cells moved"
-
-set occupied {}
-foreach inst [$block getInsts] {
-    if {[near_gate $inst $placed_cells [expr {2 * $window}]]} {
-        set box [$inst getBBox]
-        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-set removed_fill {}
-foreach fill $saved_fill {
-    lassign $fill name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set free 1
-    foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
-        lassign $span left_edge right_edge
-        if {$left_edge < $right && $right_edge > $x} {
-            set free 0
-            break
-        }
-    }
-    if {$free} {
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    } else {
-        lappend removed_fill $name
-    }
-}
-utl::report "ECO: fill removed: [lsort $removed_fill]"
-global_connect
-check_placement -verbose
-
-# fill the sites that the buffers and the removed fill leave
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 # routes of the touched nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# hold cells
+# The six gates' clock pins slow the branch below clknet_leaf_15_clk by up to 10 ps at FF even with
+# its buffer a size up, and a few paths into that branch keep less hold slack than release 1.0's
+# worst. Those ends get hold cells up to ECO_HOLD_MARGIN, so that the block keeps the margin that
+# its hand-off notes give for flat chip timing. No other cell moves or changes size.
+# The parasitics are read back for each corner, since one read leaves the fast corner's hold
+# some picoseconds off the sign-off figure.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_worst_slack -min
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set locked [lock_placed {}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves \
+    -skip_placing_again
+detailed_placement
+unlock $locked
+set hold_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend hold_cells $name
+        utl::report "ECO: hold cell $name ([[$inst getMaster] getName])"
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        utl::error FLW 80 "ECO: hold repair resized $name"
+    }
+}
+utl::report "ECO: [llength $hold_cells] hold cells"
+global_connect
+check_placement -verbose
+
+# fill and the routes of the hold cells' nets
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {

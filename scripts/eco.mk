@@ -15,11 +15,23 @@ eco-sources: $(ECO_DESIGN)
 $(ECO_DESIGN): $(call hashed,$(FROZEN_SOURCES) $(ECO_PATCHES) scripts/eco_sources.py)
 	python3 scripts/eco_sources.py --out $(ECO_DIR) $(ECO_PATCHES)
 
-# synthesis of the patched RTL, which sign-off's equivalence and gate simulation take as files.synth
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/lanes$(LANES)/tania_xeq.v
+# netlist of the patched RTL, which sign-off's equivalence and gate simulation take as files.synth
+# A new synthesis of the patched RTL maps the multipliers differently from release 1.0's, and the
+# layout's registers could then not all be proved against it. The ECO netlist is therefore release
+# 1.0's synthesized netlist with the patch's eight gates, and make eco-equiv proves it equal to
+# the patched RTL and to the ECO layout.
+ECO_SYNTH_NETLIST := $(ECO_DIR)/netlist/tania_xeq.v
+ECO_FILE_LIST := $(ECO_DIR)/netlist/files.f
 .PHONY: eco-synth
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST) $(ECO_FILE_LIST)
+
+$(ECO_SYNTH_NETLIST): $(call hashed,$(SYNTH_NETLIST) scripts/eco_netlist.py)
+	@mkdir -p $(@D)
+	python3 scripts/eco_netlist.py --netlist $(SYNTH_NETLIST) --gate-cell ICGx2_ASAP7_75t_L --output $@
+
+$(ECO_FILE_LIST): $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	python3 scripts/rtl_files.py $(ECO_DESIGN) > $@
 
 # sign-off of the ECO layout, then the own checks, the power figures and the hand-off checks on it
 # Everything runs whatever fails before it, and the target fails if anything failed.
@@ -39,6 +51,7 @@ eco-signoff: $(ECO_DESIGN)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-synth eco-views || exit 1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory sram-clock-reports || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-power-figures || status=1; \

@@ -3,7 +3,7 @@ design = "build/eco/sram_clock_gating/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/sram_clock_gating/synth/lanes2/tania_xeq.v"
+synth = "build/eco/sram_clock_gating/netlist/tania_xeq.v"
 def = "build/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes2/6_final.def"
 gds = "build/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes2/6_final.gds"
 
@@ -44,11 +44,11 @@ except = ["sram_clock_buffer_*", "_051056_", "_051062_", "_051063_", "_051064_",
           "_081269_", "hold3342", "hold3857"]
 reason = "each SRAM clock buffer is replaced by a clock gate four times its width at its place, and the logic cells under the gate move aside"
 
-# cells changed: the eight gates for the eight buffers, and the one tree buffer that drives six of
-# them, one size up to carry their clock pins
+# cells changed: the eight gates for the eight buffers, the nine hold cells that the gates' load on
+# one tree net calls for, and the tree buffer of that net, one size up to carry six gates' clock pins
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 17
 
 [[goal]]
 figure = "cells_removed"
