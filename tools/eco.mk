@@ -16,10 +16,15 @@ ECO_GATE_CELL ?= ICGx5p33DC_ASAP7_75t_L
 ECO_GATE_SIZES ?= flow/eco_gate_sizes.tcl
 ECO_GATE_FAMILY := ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
-SETTINGS_eco = ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_GATE_SIZES=$(ECO_GATE_SIZES)
+# Hold cells go only where the ECO leaves an end with less hold slack than release 1.0's worst,
+# 7.9 ps at FF (ps, as the SDC).
+ECO_HOLD_MARGIN ?= 8
+
+SETTINGS_eco = ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_GATE_SIZES=$(ECO_GATE_SIZES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_ROUTE_INPUTS := $(call hashed,$(ROUTE_DEF) flow/eco_sram_clock_gating.tcl $(ECO_GATE_SIZES)) \
     $(FLOW_SETTINGS) $(HASH_DIR)/settings-eco.txt
-ECO_FINAL_INPUTS := $(call hashed,$(ECO_RESULTS)/5_route.def) $(FLOW_SETTINGS)
+# The route stage starts from an empty folder, so the final stage follows it whenever it runs.
+ECO_FINAL_INPUTS := $(call hashed,$(ECO_RESULTS)/5_route.def) $(FLOW_SETTINGS) $(ECO_ROUTE_ODB)
 $(call hashed,$(ECO_RESULTS)/5_route.def): $(ECO_ROUTE_ODB)
 
 eco_write_view = VIEW=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -42,7 +47,7 @@ $(ECO_ROUTE_ODB): $(ECO_ROUTE_INPUTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_release.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_sram_clock_gating.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_START=5_route_release.odb ECO_GATE_CELL=$(ECO_GATE_CELL) \
+	    ECO_START=5_route_release.odb ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_GATE_SIZES=$(if $(ECO_GATE_SIZES),$(abspath $(ECO_GATE_SIZES))) \
 	    > $(ECO_DIR)/eco.log 2>&1
 	@grep -h "^ECO:\|ERROR" $(ECO_DIR)/eco.log || true
@@ -108,3 +113,10 @@ eco-gate-sizes: $(FINAL_GDS)
 	python3 scripts/eco_gate_sizes.py --release $(ECO_TRIALS)/release_ss.txt $(ECO_TRIALS)/release_ff.txt \
 	    $(foreach size,$(ECO_GATE_FAMILY),--trial $(size) $(ECO_TRIALS)/$(size)/ss.txt $(ECO_TRIALS)/$(size)/ff.txt) \
 	    --output flow/eco_gate_sizes.tcl
+
+# equivalence of the patched RTL with the ECO netlist, and of that netlist with the ECO layout,
+# by eqcheck, with release 1.0's synthesis stages as hints
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SYNTH_NETLIST) $(ECO_FILE_LIST) $(ECO_FINAL_GDS)
+	tools/eqcheck_job.sh $(ECO_FILE_LIST) $(LANES) $(ECO_SYNTH_NETLIST) $(SYNTH_DIR)/stages \
+	    $(ECO_RESULTS)/6_final.v $(ECO_DIR)/equiv $(THREADS)
