@@ -73,6 +73,41 @@ two shifts later it reaches the west tap of the next row's first well, which
 the west mask zeroes. No test can reach it, so none was added. The command
 could not prove this, because the masks depend on the reachable state.
 
+Release 1.1: macro clock checks
+-------------------------------
+
+Release 1.1 gates each SRAM macro's clock, which no output shows: a macro that
+is clocked on an edge without chip enable does nothing, and a gate whose
+enable sticks at one costs only power. The ECO's test patch
+(``eco/sram_clock_gating/tb.patch``, written from the specification by an
+author who did not write the RTL patch) therefore adds a checker that is bound
+into both RAM wrappers, one for each of the eight macros. It takes the
+wrapper's free clock and ``scan_en`` and the macro's ``clk`` and ``ce_in``
+pins, and fails the run
+
+* when the macro's clock rises while ``ce_in`` is low and ``scan_en`` is low,
+  and
+* when ``ce_in`` was high at a free clock edge that did not reach the macro.
+  The gated edge comes in the same time step as the free one, in either
+  order, so the check compares the times of the two edges half a cycle later.
+
+Sign-off counts a ``bind`` as the bench reaching inside the design, so the
+checker is not in ``design.json``'s bench list and sign-off's bench, gate and
+mutant runs do not run it. ``make eco-bench-checks`` runs all twelve bench
+runs on the patched RTL with it in the four-state simulator (all pass, 957
+wells per 1,000 cycles), and ``make eco-assertion-cases`` shows each check
+failing on a broken copy in ``tests/cases/sram_clock_gating/``: a gate enable
+tied high (only the first check fires, and the bench's own output checks
+still pass) and a gate that holds back one enabled edge (only the second
+fires). Both targets run in CI.
+
+On the patched RTL, sign-off's bench passes all twelve runs, coverage is 100%
+of lines and 99.4% of branches, and mutants are caught 30 of 30 and 19 of 20
+in control logic, with the same survivor as release 1.0 (``xeq_window.sv``,
+line 179). Mutants 3 and 15 were set aside by the command's rule. Mutant 15
+sticks lane 0's coefficient store chip enable at one, a fault for the macro
+clock checker, which sign-off's mutant runs do not include.
+
 Known weaknesses
 ----------------
 
@@ -91,3 +126,7 @@ Known weaknesses
   fault shared by the model and the RTL fails there. A cut during a flush, by
   a start-of-frame well or while the output is stalled is not driven, and only
   one seed is run.
+* The macro clock checks hold the gated clock to ``ce_in``, not ``ce_in`` to
+  real need: a chip enable that is high more often than the design needs
+  passes. They never see scan shift, since the bench keeps ``scan_en`` low,
+  and they do not judge unknown values.

@@ -262,26 +262,54 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # hold cells
-# The six gates' clock pins slow the branch below clknet_leaf_15_clk by up to 10 ps at FF even with
-# its buffer a size up, and a few paths into that branch keep less hold slack than release 1.0's
-# worst. Those ends get hold cells up to ECO_HOLD_MARGIN, so that the block keeps the margin that
-# its hand-off notes give for flat chip timing. No other cell moves or changes size.
-# The parasitics are read back for each corner, since one read leaves the fast corner's hold
-# some picoseconds off the sign-off figure.
+# The gates' clock pins load the tree nets that drove the buffers, and the six on one net slow the
+# branch below it by up to 10 ps at FF even with its buffer a size up. Only registers clocked below
+# those nets can have lost hold slack to the change. For the repair alone their clock pins take
+# ECO_HOLD_MARGIN of hold uncertainty on top of the constraints' 8 ps, so that only their ends get
+# hold cells, and only where they miss that margin. No other cell moves or changes size.
+# The parasitics are read back for each corner, since one read leaves the fast corner's hold some
+# picoseconds off the sign-off figure.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+proc is_clock_cell {inst} {
+    regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]
+}
+set branch_pins {}
+set front [lsort -unique [lmap change $changes {dict get $change clock_in}]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    set front $next
+}
+utl::report "ECO: [llength $branch_pins] register clock pins below the gates' input nets"
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_HOLD_MARGIN)}] [get_pins $branch_pins]
 report_worst_slack -min
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 set locked [lock_placed {}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves \
-    -skip_placing_again
+repair_timing -hold -hold_missed_only -skip_size_down -skip_cell_moves -skip_placing_again
 detailed_placement
 unlock $locked
 set hold_cells {}
@@ -295,6 +323,7 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "ECO: [llength $hold_cells] hold cells"
+unset_clock_uncertainty -hold [get_pins $branch_pins]
 global_connect
 check_placement -verbose
 

@@ -44,11 +44,12 @@ except = ["sram_clock_buffer_*", "_051056_", "_051062_", "_051063_", "_051064_",
           "_081269_", "hold3342", "hold3857"]
 reason = "each SRAM clock buffer is replaced by a clock gate four times its width at its place, and the logic cells under the gate move aside"
 
-# cells changed: the eight gates for the eight buffers, the nine hold cells that the gates' load on
-# one tree net calls for, and the tree buffer of that net, one size up to carry six gates' clock pins
+# cells changed: the eight gates for the eight buffers, the 21 hold cells at ends that the gates'
+# load on the tree left under the flow's hold margin, and the tree buffer that drives six of the
+# gates, one size up to carry their clock pins
 [[goal]]
 figure = "cells_added"
-max = 17
+max = 29
 
 [[goal]]
 figure = "cells_removed"
