@@ -16,9 +16,10 @@ ECO_GATE_CELL ?= ICGx5p33DC_ASAP7_75t_L
 ECO_GATE_SIZES ?= flow/eco_gate_sizes.tcl
 ECO_GATE_FAMILY := ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
-# Hold cells go only where the ECO leaves an end with less hold slack than release 1.0's worst,
-# 7.9 ps at FF (ps, as the SDC).
-ECO_HOLD_MARGIN ?= 8
+# Hold cells go only to ends clocked below the gates' input nets that the ECO leaves with less
+# hold slack than this (ps, as the SDC): the flow's own hold margin, which kept release 1.0 at
+# 7.9 ps or more at sign-off.
+ECO_HOLD_MARGIN ?= 10
 
 SETTINGS_eco = ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_GATE_SIZES=$(ECO_GATE_SIZES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_ROUTE_INPUTS := $(call hashed,$(ROUTE_DEF) flow/eco_sram_clock_gating.tcl $(ECO_GATE_SIZES)) \
