@@ -5,8 +5,10 @@ The chip carries four Tania-XEQ blocks, one per flowcell camera. Each block is
 a hard macro with its own clock input and reset, two input streams on its west
 edge and two output streams on its east edge. The chip routes over the blocks
 on reserved M7 tracks, feeds them on M9 and times them from their Liberty
-models. Figures below come from the release run ``release-2`` (see
-``runs/index.rst``) unless another run is named.
+models. Figures below are those of release 1.0 and come from the release run
+``release-2`` (see the run table) unless another run is named. Release 1.1,
+described at the end, is release 1.0 with the SRAM macros' clocks gated, made
+as an ECO on its layout.
 
 Outline and pins
 ----------------
@@ -288,3 +290,95 @@ chip's GDS merge must supply them. Timing through the SRAMs rests on their
 typical-only views and is an estimate. ``make update-views`` copies the built
 LEF and Liberty models into ``views/``, and sign-off holds the committed
 copies equal to the built ones.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with each SRAM macro's clock gated by the macro's
+chip enable, made as an ECO on the routed release 1.0 layout (the
+specification, section SRAM clock gating, and the run record of the ECO).
+For the chip nothing changes at the ports: outline, pins, pin order, the M7
+reservation, the supply straps and the port budgets are those of release 1.0,
+and the sign-off command's ``[frozen]`` check holds the ports, pins, pin order,
+outline and every cell's place but the changed ones. Inside, eight clock
+gates replace the eight SRAM clock buffers, one tree buffer is a size larger,
+21 hold cells were added and 17 small logic cells moved aside.
+
+The clock reaches the registers a little later in the branch that feeds the
+line buffers' gates, so the arrivals below (the project's SRAM clock report,
+``make sram-clock-reports``, mode ``func``, run ``eco-1``, with release 1.0's
+by the same report beside them) differ in the maximum. Each SRAM's clock
+arrives within 3 ps of its release 1.0 arrival at SS and FF.
+
+.. list-table:: Register clock arrival, ps
+   :header-rows: 1
+
+   * - Corner
+     - Mean, 1.0 / 1.1
+     - Minimum, 1.0 / 1.1
+     - Maximum, 1.0 / 1.1
+   * - SS
+     - 235.3 / 235.8
+     - 224.2 / 224.2
+     - 250.6 / 259.5
+   * - FF
+     - 146.5 / 146.8
+     - 138.3 / 138.5
+     - 154.6 / 164.9
+
+Hold inside the block is +8.1 ps at FF and +27.1 ps at SS, setup +37.3 ps at
+SS, as sign-off measured them. The note on flat timing above holds for
+release 1.1 too. The SS Liberty model's least output margin is
+``m0_axis_tuser`` at 22.4 ps, and every port is within its budget.
+
+.. list-table:: Release 1.1 power, one block, mW (run ``eco-1``)
+   :header-rows: 1
+
+   * - Load
+     - Total (estimate)
+     - SRAMs (estimate)
+     - Standard cells
+     - Clock
+   * - Full (``test=workload``)
+     - 41.15
+     - 9.30
+     - 31.85
+     - 6.17
+   * - Idle (``test=idle``)
+     - 3.62
+     - 1.28
+     - 2.34
+     - 1.22
+   * - Partial (``test=partial``)
+     - 12.37
+     - 3.34
+     - 9.03
+     - 2.40
+
+The four blocks draw 164.6 mW at full load, 14.5 mW idle and 49.5 mW at
+partial load. The SRAM part now follows the macros' chip enables, since a
+macro's model charges only the edges that reach it. It still rests on the
+typical-only models, so the totals are estimates of what the models charge;
+the standard cells' clock power, which does not rest on them, fell by only
+0.05 mW at full load. Sign-off's own power figure is 64.20 mW, with the same
+double count of the macros as in release 1.0.
+
+.. list-table:: Release 1.1 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/eco/sram_clock_gating/views/``
+     - ``make eco-views``
+   * - LEF abstract
+     - ``views/release_1.1/tania_xeq.lef`` (committed)
+     - ``make eco-views``, checked by ``make eco-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``
+     - ``views/release_1.1/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make eco-views``, checked by ``make eco-handoff-checks``
+
+The release 1.0 views in ``views/`` stay as they were; each release's
+sign-off configuration holds its own committed views equal to the rebuilt
+ones. ``make eco-update-views`` copies the release 1.1 views after a change.

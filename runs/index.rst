@@ -7,8 +7,8 @@ ps; TNS is the total negative setup slack; hold is the worst hold slack at the
 fast corner. Placement figures use the placer's parasitic estimate and ideal
 clocks. Area is the cell, tap and macro area in um2 (utilization times core
 area). A dash means the stage did not reach that figure. ``signoff.csv`` holds
-the figures of the last ``signoff run --record`` (run ``final-1``), written by
-that command.
+the figures of the last ``signoff run --record`` of each configuration (runs
+``final-1`` and ``eco-1``), written by that command.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,37 @@ that command.
      - 0
      - -
      - :doc:`drc_draws`
+   * - eco-sizes-1
+     - layout of ``release-2``, ECO scripts of ``8c1ac72``
+     - ECO to GDS four times, every gate at one of the four DC sizes; the size
+       table of the gates
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_sram_clock_gating`
+   * - eco-0
+     - layout of ``release-2``, ECO of ``a533f1e``
+     - ECO to GDS and sign-off: SIGNOFF FAIL, equivalence with a new synthesis
+       of the patched RTL undecided on 397 registers; hold +0.08 ps at FF
+     - +37.3 (sign-off)
+     - 0
+     - +0.1 (sign-off)
+     - 0
+     - 0
+     - 16,051
+     - :doc:`eco_sram_clock_gating`
+   * - eco-1
+     - layout of ``release-2``, ECO of ``ce9ea22``
+     - ECO to GDS and views, sign-off with ``--record``: SIGNOFF PASS; every
+       SRAM clock within 3 ps; own and hand-off checks pass; power 41.15,
+       3.62 and 12.37 mW (estimates)
+     - +37.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 16,053
+     - :doc:`eco_sram_clock_gating`

@@ -16,3 +16,20 @@ tania_xeq,setup_slack_ns,0.037313
 tania_xeq,synth_cells,45300
 tania_xeq,timed_endpoints,51376
 tania_xeq,wire_length_um,375229
+tania_xeq_sram_clock_gating,bench_idle_end_ns,2855
+tania_xeq_sram_clock_gating,bench_idle_start_ns,128
+tania_xeq_sram_clock_gating,bench_partial_end_ns,7570
+tania_xeq_sram_clock_gating,bench_partial_start_ns,127
+tania_xeq_sram_clock_gating,bench_wells_per_kcycle,957
+tania_xeq_sram_clock_gating,cell_area_um2,8587.05
+tania_xeq_sram_clock_gating,core_area_um2,29773.3
+tania_xeq_sram_clock_gating,die_area_um2,31627.2
+tania_xeq_sram_clock_gating,excepted_endpoints,0
+tania_xeq_sram_clock_gating,exceptions,2
+tania_xeq_sram_clock_gating,hold_slack_ns,0.008123
+tania_xeq_sram_clock_gating,period_ns,0.909
+tania_xeq_sram_clock_gating,power_mw,64.2007
+tania_xeq_sram_clock_gating,setup_slack_ns,0.037313
+tania_xeq_sram_clock_gating,synth_cells,45308
+tania_xeq_sram_clock_gating,timed_endpoints,51392
+tania_xeq_sram_clock_gating,wire_length_um,375569

@@ -14,7 +14,8 @@ SRAM macros and about 50,000 placed cells.
 
 *Routed design of runs `final-1` and `release-2` (the same layout), fill cells hidden: lane 0 south, lane 1
 north, each with its three line buffers and its coefficient store along the
-outer edge. Made by `make picture-final` from `flow/picture.tcl`.*
+outer edge. Made by `make picture-final` from `flow/picture.tcl`. Release 1.1
+changes a few dozen cells of this layout and would look the same at this scale.*
 
 **Release 1.0.** `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
 commit `e94edaf`, with an empty home folder, rebuilt the block from the RTL to
@@ -28,56 +29,93 @@ release run, repeated on a replaced build machine from a fresh clone of
 commit `6f08eb3`, rebuilt the same block with the recorded figures and the views
 unchanged (run `release-3`, `runs/release_3.rst`).
 
+**Release 1.1** is release 1.0 with each SRAM macro's clock gated by its chip
+enable, made as an ECO on the routed release 1.0 database: the RTL change is a
+patch (`eco/sram_clock_gating/`) that `make` applies to a copy of the frozen
+sources, and `flow/eco_sram_clock_gating.tcl` replaces the eight SRAM clock
+buffers by clock gates at their places (`runs/eco_sram_clock_gating.rst`).
+Its own sign-off configuration, `signoff/tania_xeq_sram_clock_gating.toml`,
+includes the same locked limits and holds ports, pins and placement to
+release 1.0 in a `[frozen]` table. It gave `SIGNOFF PASS` with every own check
+passing (run `eco-1`, commit `ce9ea22`).
+
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock | 909 ps; setup at SS, hold at SS and FF, 5% OCV | setup +37.3 ps (SS), hold +7.9 ps (FF), +27.4 ps (SS); paths through SRAMs are estimates | sign-off, `release-2` |
-| Shift mode | 5 ns | setup +2,507.6 ps, hold +7.9 ps | sign-off, `release-2` |
-| Throughput | 940 wells per 1,000 cycles | 957 | bench `test=workload` in sign-off, `release-2` |
-| Size | about 50,000 placed cells | 51,265 placed, 45,300 synthesized | sign-off, `release-2` |
-| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | die 217.728 x 145.260 um (31,627 um2, the limits' goal), core 211.248 x 140.940 um, 51.95% | layout check and sign-off goals, `release-2` |
-| Pin edges | inputs west, outputs east, clock and reset north | met | layout check, `release-2` |
-| Signal layers | M1 to M7, a third of M7 reserved, M8 and M9 power | M2 to M7; 1,134 of 3,402 M7 tracks blocked and open in the abstract; no signal above M7 | layout and abstract checks, sign-off routing, `release-2` |
-| SLVT share | under 32% of cells | 3.6% | own check, `release-2` |
-| Static IR drop | 3% per rail | 1.62% (estimate) | sign-off, `release-2` |
-| Flops behind clock gates | at least 90% | 96.0% | own check, `release-2` |
-| Idle power | at most 15% of full load (standard cells) | 7.7% (2.44 of 31.89 mW) | own check, `release-2` |
-| Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | own check, `release-2` |
-| Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | own check, `release-2` |
-| Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | own check, `release-2` |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | sign-off, `release-3` and `drc-draws-2` (`runs/drc_draws.rst`) |
+| Target | Limit | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|---|
+| Clock | 909 ps; setup at SS, hold at SS and FF, 5% OCV | setup +37.3 ps (SS), hold +7.9 ps (FF), +27.4 ps (SS) | setup +37.3 ps, hold +8.1 ps (FF), +27.1 ps (SS) | sign-off, `release-2`, `eco-1`; paths through SRAMs are estimates |
+| Shift mode | 5 ns | setup +2,507.6 ps, hold +7.9 ps | setup +2,507.3 ps, hold +8.1 ps | sign-off |
+| Throughput | 940 wells per 1,000 cycles | 957 | 957 | bench `test=workload` in sign-off |
+| Size | about 50,000 placed cells | 51,265 placed, 45,300 synthesized | 51,286 placed, 45,308 in the ECO netlist | sign-off |
+| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | die 217.728 x 145.260 um (31,627 um2, the limits' goal), core 211.248 x 140.940 um, 51.95% | the same, held by `[frozen]` | layout check, sign-off goals and `[frozen]` |
+| Pin edges | inputs west, outputs east, clock and reset north | met | the same pins, held by `[frozen]` | layout check, sign-off `[frozen]` |
+| Signal layers | M1 to M7, a third of M7 reserved, M8 and M9 power | M2 to M7; 1,134 of 3,402 M7 tracks blocked and open in the abstract; no signal above M7 | the same | layout and abstract checks, sign-off routing |
+| SLVT share | under 32% of cells | 3.6% | 3.6% | own check |
+| Static IR drop | 3% per rail | 1.62% (estimate) | 1.53% (estimate) | sign-off |
+| Flops behind clock gates | at least 90% | 96.0% | 96.0%, and all eight SRAM macros gated | own check |
+| Idle power | at most 15% of full load (standard cells) | 7.7% (2.44 of 31.89 mW) | 7.3% (2.34 of 31.85 mW) | own check |
+| Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | own check |
+| Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | own check |
+| Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | own check |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw (66 windows) | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1` |
+
+Release 1.1's own targets (run `eco-1`; power per block at TT with the
+sign-off parasitics, `make eco-power-figures`):
+
+| ECO target | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Full load, total (estimate) | 56.70 mW | 41.15 mW, target at most 45: met |
+| Idle, total (estimate) | 27.15 mW | 3.62 mW, target at most 5: met |
+| Partial load, total (estimate) | 33.85 mW | 12.37 mW, target at most 15: met |
+| Standard-cell clock power, full load | 6.22 mW | 6.17 mW, lower (sign-off goal `clock_power_mw` at most 6.22) |
+| Each macro's clock arrival, SS and FF | measured | within 3 ps of its own release 1.0 arrival (-2.9 to +2.6 ps; `make sram-clock-reports`) |
+| Cells changed | | 8 gates for the 8 buffers, 21 hold cells, one tree buffer a size up, 17 logic cells moved aside (sign-off goals and `[frozen]`) |
+| Every target of the specification, same limits | met | met (table above) |
+
+The totals rest on the SRAM models, which charge 1.345 pJ on every clock edge
+that reaches a macro, so their saving (15.5, 23.4 and 21.4 mW) is what the
+models charge. The standard cells' own clock saving is only 0.05 mW at full
+load and 0.10 mW idle. The tree buffer and the hold cells are beyond the
+plan's list: six of the eight gates hang on one tree net, whose buffer had to
+grow to carry their clock pins, and the hold cells restore the hold margin
+that this cost (the run record gives the figures).
 
 ## Power
 
 At TT with the sign-off parasitics and each bench run's activity on the final
-netlist (`make power-figures`, run `release-2`), in mW for one block:
+netlist (`make power-figures` for release 1.0, run `release-2`; `make
+eco-power-figures` for release 1.1, run `eco-1`), in mW for one block:
 
-| Load | Total (estimate) | SRAMs (estimate) | Standard cells | Clock | Internal | Switching | Leakage |
-|---|---|---|---|---|---|---|---|
-| Full, `test=workload` | 56.70 | 24.81 | 31.89 | 6.22 | 20.03 | 11.78 | 0.08 |
-| Idle, `test=idle` | 27.15 | 24.71 | 2.44 | 1.32 | 1.49 | 0.85 | 0.11 |
-| Partial, `test=partial` | 33.85 | 24.74 | 9.12 | 2.49 | 5.75 | 3.28 | 0.09 |
+| Load | Release | Total (estimate) | SRAMs (estimate) | Standard cells | Clock | Internal | Switching | Leakage |
+|---|---|---|---|---|---|---|---|---|
+| Full, `test=workload` | 1.0 | 56.70 | 24.81 | 31.89 | 6.22 | 20.03 | 11.78 | 0.08 |
+| | 1.1 | 41.15 | 9.30 | 31.85 | 6.17 | 20.03 | 11.74 | 0.08 |
+| Idle, `test=idle` | 1.0 | 27.15 | 24.71 | 2.44 | 1.32 | 1.49 | 0.85 | 0.11 |
+| | 1.1 | 3.62 | 1.28 | 2.34 | 1.22 | 1.47 | 0.76 | 0.11 |
+| Partial, `test=partial` | 1.0 | 33.85 | 24.74 | 9.12 | 2.49 | 5.75 | 3.28 | 0.09 |
+| | 1.1 | 12.37 | 3.34 | 9.03 | 2.40 | 5.74 | 3.20 | 0.09 |
 
-The chip's four blocks draw four times as much: 226.8, 108.6 and 135.4 mW.
-Sign-off's own power figure (79.87 mW) adds the drop analysis's assumed
-2.5 and 4 mW per macro to the SRAM models' power, so it counts the macros
-twice; `doc/integration.rst` explains the SRAM figures.
+The chip's four blocks draw four times as much: 226.8, 108.6 and 135.4 mW
+in release 1.0, 164.6, 14.5 and 49.5 mW in release 1.1. Sign-off's own power
+figure (79.87 and 64.20 mW) adds the drop analysis's assumed 2.5 and 4 mW per
+macro to the SRAM models' power, so it counts the macros twice;
+`doc/integration.rst` explains the SRAM figures.
 
 ## Hand-off views
 
-| View | Where | Target |
-|---|---|---|
-| GDS | `build/views/tania_xeq.gds` | `make views` |
-| LEF abstract, reserved M7 tracks open | `views/tania_xeq.lef` (committed) | `make views`, checked by `make check-abstract` |
-| Liberty, SS and FF, mode `func` | `views/tania_xeq_ss.lib`, `views/tania_xeq_ff.lib` (committed) | `make views`, checked by `make check-liberty` |
-| Scan netlist | `build/views/tania_xeq.v` | `make views` |
-| SPEF (one extraction serves every corner) | `build/views/tania_xeq.spef` | `make views` |
-| SDC, modes `func` and `shift` | `build/views/tania_xeq.func.sdc`, `.shift.sdc` | `make views` |
-| Scan chain description | `build/views/tania_xeq.scan_chains.txt` | `make views` |
+| View | Release 1.0 | Release 1.1 | Target |
+|---|---|---|---|
+| GDS | `build/views/tania_xeq.gds` | `build/eco/sram_clock_gating/views/tania_xeq.gds` | `make views`, `make eco-views` |
+| LEF abstract, reserved M7 tracks open | `views/tania_xeq.lef` (committed) | `views/release_1.1/tania_xeq.lef` (committed) | checked by `make check-abstract`, `make eco-handoff-checks` |
+| Liberty, SS and FF, mode `func` | `views/tania_xeq_ss.lib`, `_ff.lib` (committed) | `views/release_1.1/tania_xeq_ss.lib`, `_ff.lib` (committed) | checked by `make check-liberty`, `make eco-handoff-checks` |
+| Scan netlist | `build/views/tania_xeq.v` | `build/eco/sram_clock_gating/views/tania_xeq.v` | |
+| SPEF (one extraction serves every corner) | `build/views/tania_xeq.spef` | `build/eco/sram_clock_gating/views/tania_xeq.spef` | |
+| SDC, modes `func` and `shift` | `build/views/tania_xeq.func.sdc`, `.shift.sdc` | `build/eco/sram_clock_gating/views/` | |
+| Scan chain description | `build/views/tania_xeq.scan_chains.txt` | `build/eco/sram_clock_gating/views/` | |
 
-Sign-off holds the committed LEF and Liberty models equal to the rebuilt ones
-(`[[rebuilt]]`); `make update-views` copies them after a change.
+Each release's sign-off holds its committed LEF and Liberty models equal to
+the rebuilt ones (`[[rebuilt]]`); `make update-views` and `make
+eco-update-views` copy them after a change.
 
 ## Building and testing
 
@@ -86,27 +124,38 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the flow through placement with a gate on the placed
-stage (a constraint that matches nothing, an unconstrained endpoint, an
-illegal macro or a supply pin on no net stops it), the floorplan and scan
-check and that check on its bad case in `tests/cases/`, the Liberty check and
-the DRC window coverage script on their bad cases, equivalence of the
-placed netlist with the RTL, and the sign-off command's early check on the
-placed DEF. It ends with a line `N passed, N failed`.
+coverage, mutants) on release 1.0 and on the patched sources of release 1.1,
+the macro clock checks of release 1.1 in every bench run and on their broken
+copies, the SRAM clock comparison on its bad inputs, the flow through
+placement with a gate on the placed stage (a constraint that matches nothing,
+an unconstrained endpoint, an illegal macro or a supply pin on no net stops
+it), the floorplan and scan check and that check on its bad case in
+`tests/cases/`, the Liberty check and the DRC window coverage script on their
+bad cases, equivalence of the placed netlist with the RTL, and the sign-off
+command's early check on the placed DEF. It ends with a line `N passed, N
+failed`.
 
-`make signoff` rebuilds from a clean checkout to GDS and the views, runs the
-whole `signoff run signoff/tania_xeq.toml`, then the project's own checks and
-their bad cases (`make own-checks`, `own-checks-cases`), the power figures
-(`make power-figures`, `power-figures-cases`) and the checks of the hand-off
-views (`make handoff-checks`: abstract, Liberty, scan chains, each with its
-bad cases). `make signoff SIGNOFF_FLAGS=--release` is the release run, in
-which nothing may be open. Single stages: `make synth`, `floorplan`, `place`,
-`place-gate`, `cts`, `grt`, `route`, `final`, `views`, `equiv`, `early`,
-`check-layout`, `clock-tree-report`, `picture-final`; seeded DRC draws and
-the share of the die they checked: `make -j 2 drc-draws DRC_SEEDS="..."`,
-`make drc-coverage`. A stage runs again when
-the content of its inputs changes. `build/` may be a link to a cache folder;
-a clean checkout builds it from scratch.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS and the
+views, runs the whole `signoff run signoff/tania_xeq.toml`, then the project's
+own checks and their bad cases (`make own-checks`, `own-checks-cases`), the
+power figures (`make power-figures`, `power-figures-cases`) and the checks of
+the hand-off views (`make handoff-checks`: abstract, Liberty, scan chains,
+each with its bad cases). Then it builds release 1.1 from that database (`make
+eco-signoff`: the ECO netlist, the ECO layout and its views, `signoff run
+signoff/tania_xeq_sram_clock_gating.toml`, the equivalence proof of the
+patched RTL, ECO netlist and ECO layout, the SRAM clock comparison, the own
+checks, the power figures and the hand-off checks on the ECO layout). It fails
+if anything fails. `make signoff SIGNOFF_FLAGS=--release` is the release run,
+in which nothing may be open. Single stages: `make synth`, `floorplan`,
+`place`, `place-gate`, `cts`, `grt`, `route`, `final`, `views`, `equiv`,
+`early`, `check-layout`, `clock-tree-report`, `picture-final`; for release
+1.1 `make eco-sources`, `eco-synth`, `eco-route`, `eco-final`, `eco-views`,
+`eco-equiv`, `sram-clock-reports`, `eco-gate-sizes` (the size table's
+trials), `eco-bench-checks`, `eco-assertion-cases`; seeded DRC draws and the
+share of the die they checked: `make -j 2 drc-draws DRC_SEEDS="..."`, `make
+drc-coverage`. A stage runs again when the content of its inputs changes.
+`build/` may be a link to a cache folder; a clean checkout builds it from
+scratch.
 
 ## Tools
 
@@ -130,7 +179,8 @@ and KLayout merges the GDS.
 
 The RTL is frozen at commit `0888f00` (see `runs/rtl_freeze.rst`), and the
 outline with it. The outline is set as numbers in the flow, and the limits
-hold the die area as a goal.
+hold the die area as a goal. Release 1.1 changes the frozen sources only by
+its patches in `eco/sram_clock_gating/`.
 
 Closed: specification, reference model, RTL of both lanes with all eight
 macros, testbench (12 runs, unknown-command packets cut by wells among them),
@@ -139,24 +189,36 @@ placement, clock tree, routing, GDS, the hand-off views and their checks, the
 whole sign-off run with `--release` (`SIGNOFF PASS`), the own checks of scan
 shift, four-state reset, gating share, SLVT share and power ratios, the three
 power figures, and records of the worst paths (`runs/worst_paths.rst`) and
-the clock tree (`runs/clock_tree.rst`).
+the clock tree (`runs/clock_tree.rst`). Release 1.1: the RTL patch, the test
+patch with its broken cases, the ECO stage, its sign-off (`SIGNOFF PASS`), the
+own and hand-off checks on its layout, every macro's clock within 3 ps, the
+three power targets, and its views.
 
 Open or not done:
 
 - The SRAMs have typical timing and power views only, so their paths, the
   drop and every power figure that includes them are estimates. Their models
-  charge the same power on every clock edge, enabled or not.
+  charge the same power on every clock edge that reaches them, enabled or
+  not, so release 1.1's SRAM saving is what the models charge.
 - The kit has no GDS for the fakeram macros, so they stand in the GDS as
   empty cells taken by their LEF pins.
-- DRC checks 66 of 330 windows a run. 27 draws passed on the final layout
-  and together checked 249 windows (75.5%, read from each run's window
+- DRC checks 66 of 330 windows a run. 27 draws passed on the release 1.0
+  layout and together checked 249 windows (75.5%, read from each run's window
   clips by `make drc-coverage`); 81 were never drawn, 41 of them at least
   half under an SRAM macro and most of the rest on the die's edge rows and
-  columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that.
+  columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that. The
+  release 1.1 layout was checked in the default draw only.
 - OpenROAD's global router does not use the open strips of the abstract over
   reserved M7 tracks; a chip routed with it needs route guides there
   (`runs/abstract_lef.rst`).
 - One mutant survives that we read as changing no output
   (`doc/verification.rst`).
-- No ECO has been asked for. Flat timing across a hierarchy does not apply,
-  since the block is hardened flat and the sign-off command times it whole.
+- The macro clock checks of release 1.1 run in the project's own bench runs
+  only: sign-off counts their `bind` as the bench reaching inside the design
+  (`doc/verification.rst`).
+- Release 1.1 changes more than the plan's eight gates: one tree buffer a
+  size up, 21 hold cells and 17 logic cells moved aside, and its standard-cell
+  clock saving is 0.05 mW at full load, not a few tenths
+  (`runs/eco_sram_clock_gating.rst`).
+- Flat timing across a hierarchy does not apply, since the block is hardened
+  flat and the sign-off command times it whole.
