@@ -517,8 +517,8 @@ The gate's clock pin comes before the macro's, so the enable has less time to
 reach the gate than it had to reach the macro. The budget is the gate's own
 setup (about 80 ps at SS) before its clock pin, which is about 40 ps ahead of
 the macro's. The coefficient store's OR had 240 ps of setup slack at the
-macro's ``ce_in`` in release 1.0, so it meets this without a registered
-enable.
+macro's ``ce_in`` in release 1.0 and keeps 146 ps at its gate's enable, so it
+needs no registered enable.
 
 Release 1.1 is made as an ECO on the routed layout of release 1.0
 (the integration notes and the run records give the figures): each macro's own
