@@ -231,3 +231,16 @@ the figures of the last ``signoff run --record`` of each configuration (runs
      - 0
      - 16,053
      - :doc:`eco_sram_clock_gating`
+   * - release-4
+     - ``f5ed228``, clean clone
+     - make signoff with ``--release``: SIGNOFF PASS for release 1.0 and for
+       the ECO, nothing open, own and hand-off checks of both pass, views of
+       both equal the committed ones, every figure as in ``release-2`` and
+       ``eco-1``
+     - +37.3 (sign-off, both)
+     - 0
+     - +7.9 / +8.1 (sign-off)
+     - 0
+     - 0
+     - 16,047 / 16,053
+     - :doc:`release_4`

@@ -37,7 +37,14 @@ buffers by clock gates at their places (`runs/eco_sram_clock_gating.rst`).
 Its own sign-off configuration, `signoff/tania_xeq_sram_clock_gating.toml`,
 includes the same locked limits and holds ports, pins and placement to
 release 1.0 in a `[frozen]` table. It gave `SIGNOFF PASS` with every own check
-passing (run `eco-1`, commit `ce9ea22`).
+passing (run `eco-1`, commit `ce9ea22`). The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit `f5ed228` with an empty
+home folder, rebuilt release 1.0 and then the ECO from its database, and both
+configurations gave `SIGNOFF PASS` with `--release` and nothing open; every
+own check and hand-off check passed, and the views of both releases equal the
+committed ones (run `release-4`, `runs/release_4.rst`, 1 hour 44 minutes).
+Release 1.1's figures below come from `eco-1` and equal those of
+`release-4`.
 
 ## Targets
 
