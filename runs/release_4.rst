@@ -12,7 +12,10 @@ figures and the hand-off checks on the ECO layout. It ended with exit status
 0 after 6,229 s (1 hour 44 minutes). A CI run in another clone shared the machine for the first
 quarter of an hour. The lines below are from the log, the first block from
 release 1.0's sign-off, the rest from the ECO's part (the hand-off checks'
-bad cases, which fail as they must, are left out).
+bad cases, which fail as they must, are left out). Between the ECO's sign-off
+and its SRAM clock comparison, the equivalence checker proved the patched RTL
+equal to the ECO netlist, and that netlist equal to the ECO layout register
+by register (``make eco-equiv``).
 
 .. code-block:: text
 
@@ -28,8 +31,6 @@ bad cases, which fail as they must, are left out).
    PASS  goals        8 of 8 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tania_xeq_sram_clock_gating: 31 passed; not applicable: antenna, levels, faults
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... mode replace ...
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... mode strict, register by register ...
    PASS SRAM clocks: every SRAM within 3.0 ps of its own arrival at SS and FF, input hold met
    PASS scan shift: 6_final.v, 12297 of 12297 flops shifted in 8 chains, lengths 1537 to 1538
    PASS reset X: rtl clean (206 cycles, inputs ready at cycle 74); netlist clean (206 cycles, inputs ready at cycle 74)
