@@ -8,7 +8,7 @@ PNR_EXE := $(shell command -v laypnr)
 # sign-off limit at register clock pins (60 ps at the typical corner), met here at the slow one.
 CTS_TREE_LIMITS := -max_skew 20 -max_slew 60
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
     LANES=$(LANES) OPENROAD_EXE=$(PNR_EXE) CTS_TREE_LIMITS="$(CTS_TREE_LIMITS)"
 
 # synthesis
@@ -84,8 +84,8 @@ $(VIEWS): $(VIEWS_INPUTS)
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/tania_xeq.spef
 	$(call write_view,lef,,$(call flow_libs,SLOW),,$(VIEWS_DIR)/tania_xeq.bloated.lef)
 	$(MAKE) --no-print-directory abstract-lef
-	$(call write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.func.sdc,$(VIEWS_DIR)/tania_xeq.func.sdc)
-	$(call write_view,sdc,slow,$(call flow_libs,SLOW),constraints/tania_xeq.shift.sdc,$(VIEWS_DIR)/tania_xeq.shift.sdc)
+	$(call write_view,sdc,slow,$(call flow_libs,SLOW),$(FLOW_SDC),$(VIEWS_DIR)/tania_xeq.func.sdc)
+	$(call write_view,sdc,slow,$(call flow_libs,SLOW),$(SHIFT_SDC),$(VIEWS_DIR)/tania_xeq.shift.sdc)
 	$(call write_view,liberty,ss,$(call flow_libs,SLOW),$(VIEWS_DIR)/tania_xeq.model.sdc,$(VIEWS_DIR)/tania_xeq_ss.lib)
 	$(call write_view,liberty,ff,$(call flow_libs,FAST),$(VIEWS_DIR)/tania_xeq.model.sdc,$(VIEWS_DIR)/tania_xeq_ff.lib)
 	$(call view_header,$(VIEWS_DIR)/tania_xeq_ss.lib)

@@ -1,0 +1,16 @@
+# Tool steps of the 1.25 GHz grade on laypnr: endpoint slack of a saved stage, by class
+
+# make grade-slack SLACK_STAGE=3_place: the worst setup slack of every endpoint within
+# SLACK_MAX ps, one session at the slow corner, then by class
+SLACK_STAGE ?= 3_place
+SLACK_MAX ?= 60
+SLACK_SPEF ?=
+.PHONY: grade-slack
+grade-slack: $(GRADE_DESIGN)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLACK_LIBS="$(call flow_libs,SLOW)" \
+	    SLACK_ODB=$(GRADE_RESULTS)/$(SLACK_STAGE).odb SLACK_SDC=$(GRADE_SDC) SLACK_RC=flow/set_rc.tcl \
+	    SLACK_SPEF=$(SLACK_SPEF) SLACK_OUT=$(GRADE_DIR)/slack_$(SLACK_STAGE).txt SLACK_MAX=$(SLACK_MAX) \
+	    $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/stage_slack.tcl > $(GRADE_DIR)/slack_$(SLACK_STAGE).log 2>&1 \
+	    || { tail -20 $(GRADE_DIR)/slack_$(SLACK_STAGE).log; exit 1; }
+	@grep "stage slack" $(GRADE_DIR)/slack_$(SLACK_STAGE).log
+	python3 scripts/class_slack.py $(GRADE_DIR)/slack_$(SLACK_STAGE).txt | tee $(GRADE_DIR)/class_slack_$(SLACK_STAGE).txt
