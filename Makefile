@@ -18,7 +18,9 @@ ROUTE_DEF := $(FLOW_RESULTS)/5_route.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(VIEWS_DIR)/views.done
-FLOW_SDC := constraints/tania_xeq.func.sdc
+FLOW_SDC ?= constraints/tania_xeq.func.sdc
+SHIFT_SDC ?= constraints/tania_xeq.shift.sdc
+FLOW_CONFIG ?= flow/config.mk
 
 RTL_FILES := $(shell python3 scripts/rtl_files.py $(DESIGN_JSON) 2>/dev/null | grep -v '^-')
 
@@ -47,7 +49,7 @@ SYNTH_INPUTS := $(call hashed,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synt
     $(HASH_DIR)/settings-synth.txt
 
 SETTINGS_flow = LANES=$(LANES) FLOW_HOME=$(FLOW_HOME) CTS_TREE_LIMITS=$(CTS_TREE_LIMITS)
-FLOW_SETTINGS := $(call hashed,flow/config.mk flow/set_rc.tcl flow/export.tcl $(FLOW_SDC)) \
+FLOW_SETTINGS := $(call hashed,$(sort flow/config.mk $(FLOW_CONFIG)) flow/set_rc.tcl flow/export.tcl $(FLOW_SDC)) \
     $(HASH_DIR)/settings-flow.txt
 
 FLOORPLAN_INPUTS := $(call hashed,$(SYNTH_NETLIST) flow/pre_floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
@@ -69,7 +71,7 @@ $(call hashed,$(GRT_DEF)): $(GRT_DEF)
 FINAL_INPUTS := $(call hashed,$(ROUTE_DEF)) $(FLOW_SETTINGS)
 $(call hashed,$(ROUTE_DEF)): $(ROUTE_DEF)
 
-VIEWS_INPUTS := $(call hashed,$(FINAL_GDS) flow/views.tcl constraints/tania_xeq.func.sdc constraints/tania_xeq.shift.sdc \
+VIEWS_INPUTS := $(call hashed,$(FINAL_GDS) flow/views.tcl $(FLOW_SDC) $(SHIFT_SDC) \
     scripts/abstract_lef.py scripts/scan_chains.py scripts/scan_shift.py scripts/netlist.py)
 $(call hashed,$(FINAL_GDS)): $(FINAL_GDS)
 
@@ -159,3 +161,6 @@ update-views: $(VIEWS)
 include scripts/eco.mk
 include scripts/eco_tests.mk
 include tools/eco.mk
+
+# release 2.0: the 1.25 GHz grade
+include scripts/grade.mk

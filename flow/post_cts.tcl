@@ -50,7 +50,9 @@ if {![llength $leaves]} {
 # SRAM clock pins
 # Each SRAM gets a BUFx8 of its own beside its clock pin, driven from one level above the nearest
 # free leaf buffer, which puts it within about 15 ps of the register mean. The pin is 25 fF: hung
-# straight on an upper net, two of them slowed every leaf below by about 50 ps.
+# straight on an upper net, two of them slowed every leaf below by about 50 ps. An SRAM with a
+# clock gate of its own (release 2.0) gets that gate there in place of the buffer, sized by
+# SRAM_CLOCK_GATE_CELL when it is set.
 set index 0
 foreach inst_name $::sram_clock_pins {
     set pin [[$block findInst $inst_name] findITerm clk]
@@ -72,16 +74,27 @@ foreach inst_name $::sram_clock_pins {
     if {$parent ne "" && [is_clock_buffer [$parent getInst]]} {
         set source [[[$parent getInst] findITerm A] getNet]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {max($pin_x - 4 * [$block getDbUnitsPerMicron], [[$block getCoreArea] xMin])}] $pin_y
+    if {[dict exists $::sram_clock_gates $inst_name]} {
+        # The macro's own clock gate takes the buffer's part, beside the macro's clock pin.
+        set buffer [$block findInst [dict get $::sram_clock_gates $inst_name]]
+        if {[info exists ::env(SRAM_CLOCK_GATE_CELL)]} {
+            $buffer swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_CELL)]
+        }
+        [$buffer findITerm CLK] connect $source
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {max($pin_x - 2 * [$block getDbUnitsPerMicron] - $width, [[$block getCoreArea] xMin])}] $pin_y
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer_$index"]
+        set net [odb::dbNet_create $block "sram_clock_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation [expr {max($pin_x - 4 * [$block getDbUnitsPerMicron], [[$block getCoreArea] xMin])}] $pin_y
+        incr index
+    }
     $buffer setPlacementStatus PLACED
     utl::report "Clock: $inst_name on [$buffer getName], driven by [$source getName] above [$best getName]"
-    incr index
 }
 global_connect
 detailed_placement

@@ -1,0 +1,54 @@
+include = "signoff/tania_xeq_1250mhz.limits.toml"
+design = "build/grade/1250mhz/design.json"
+patience = 3
+
+# Release 2.0, the 1.25 GHz grade: release 1.1's function from its own synthesis and layout
+[files]
+synth = "build/grade/1250mhz/synth/lanes2/tania_xeq.v"
+def = "build/grade/1250mhz/flow/results/asap7/tania_xeq/lanes2/6_final.def"
+gds = "build/grade/1250mhz/flow/results/asap7/tania_xeq/lanes2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tania_xeq_1250mhz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tania_xeq_1250mhz.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/grade/1250mhz/src/sim/fakeram7_64x256.sv"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
+
+# The grade drops into the chip in place of release 1.1, so its ports, pin shapes, pin order and
+# outline are release 1.0's (which release 1.1 kept). Every cell is placed anew.
+[frozen]
+start = "build/flow/results/asap7/tania_xeq/lanes2/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes release 1.x's place on the chip, with the same abstract edge"
+
+# release 2.0 hand-off views; releases 1.0 and 1.1 keep theirs under their own configurations
+[[rebuilt]]
+committed = "views/release_2.0/tania_xeq.lef"
+built = "build/grade/1250mhz/views/tania_xeq.lef"
+
+[[rebuilt]]
+committed = "views/release_2.0/tania_xeq_ss.lib"
+built = "build/grade/1250mhz/views/tania_xeq_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/tania_xeq_ff.lib"
+built = "build/grade/1250mhz/views/tania_xeq_ff.lib"
