@@ -14,3 +14,15 @@ grade-slack: $(GRADE_DESIGN)
 	    || { tail -20 $(GRADE_DIR)/slack_$(SLACK_STAGE).log; exit 1; }
 	@grep "stage slack" $(GRADE_DIR)/slack_$(SLACK_STAGE).log
 	python3 scripts/class_slack.py $(GRADE_DIR)/slack_$(SLACK_STAGE).txt | tee $(GRADE_DIR)/class_slack_$(SLACK_STAGE).txt
+
+# SRAM clocks of the grade's layout, one corner a session
+.PHONY: grade-sram-clocks
+grade-sram-clocks:
+	@mkdir -p $(GRADE_DIR)/clocks
+	REPORT_LIBS="$(call flow_libs,SLOW)" REPORT_ODB=$(GRADE_RESULTS)/6_final.odb REPORT_SPEF=$(GRADE_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=ss $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/sram_clock_report.tcl \
+	    > $(GRADE_DIR)/clocks/ss.txt 2>&1 || (tail -20 $(GRADE_DIR)/clocks/ss.txt; exit 1)
+	REPORT_LIBS="$(call flow_libs,FAST)" REPORT_ODB=$(GRADE_RESULTS)/6_final.odb REPORT_SPEF=$(GRADE_RESULTS)/6_final.spef \
+	    REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=ff $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/sram_clock_report.tcl \
+	    > $(GRADE_DIR)/clocks/ff.txt 2>&1 || (tail -20 $(GRADE_DIR)/clocks/ff.txt; exit 1)
+	python3 scripts/grade_sram_clocks.py --reports $(GRADE_DIR)/clocks/ss.txt $(GRADE_DIR)/clocks/ff.txt
