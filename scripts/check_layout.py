@@ -145,7 +145,7 @@ def lane_of(name, y, centre_y):
     return 0 if y < centre_y else 1
 
 
-def check_floorplan(design, sizes, classes, report):
+def check_floorplan(design, sizes, classes, report, max_utilization=None):
     core = design.core()
     width, height = design.um(core[2] - core[0]), design.um(core[3] - core[1])
     area = 0.0
@@ -156,8 +156,12 @@ def check_floorplan(design, sizes, classes, report):
         master_width, master_height = sizes[component["master"]]
         area += master_width * master_height
     utilization = 100.0 * area / (width * height)
-    report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"{utilization:.2f}% of a {width:.3f} x {height:.3f} um core (target 52 +- 1)")
+    if max_utilization is None:
+        report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                     f"{utilization:.2f}% of a {width:.3f} x {height:.3f} um core (target 52 +- 1)")
+    else:
+        report.check("utilization", utilization <= max_utilization,
+                     f"{utilization:.2f}% of a {width:.3f} x {height:.3f} um core (at most {max_utilization:g})")
 
     for label, box, expected in (("core", core, CORE_UM), ("die", design.die, DIE_UM)):
         box_um = tuple(design.um(value) for value in box)
@@ -295,6 +299,31 @@ def check_settings(settings, report):
     report.check("outline_settings", not problems, "; ".join(problems) or "core and die fixed in the flow settings")
 
 
+def check_reference(design, reference, report):
+    """The outline, pin shapes and pin order of a layout that this one must drop in for."""
+    same = design.die == reference.die and design.core() == reference.core()
+    report.check("reference_outline", same, f"die {box_text(tuple(design.um(v) for v in design.die))}, "
+                 f"reference {box_text(tuple(reference.um(v) for v in reference.die))}")
+
+    problems = []
+    pins = {name: pin for name, pin in design.pins.items() if not pin["special"]}
+    wanted = {name: pin for name, pin in reference.pins.items() if not pin["special"]}
+    for name in sorted(set(wanted) - set(pins)):
+        problems.append(f"{name} missing")
+    for name in sorted(set(pins) - set(wanted)):
+        problems.append(f"{name} not in the reference")
+    for name in sorted(set(pins) & set(wanted)):
+        for key in ("layers", "box"):
+            if pins[name][key] != wanted[name][key]:
+                problems.append(f"{name} {key} {pins[name][key]}, reference {wanted[name][key]}")
+    order = [name for name in pins if name in wanted]
+    wanted_order = [name for name in wanted if name in pins]
+    if order != wanted_order:
+        problems.append("pins listed in another order")
+    report.check("reference_pins", not problems and len(pins) > 0,
+                 "; ".join(problems[:10]) or f"{len(pins)} pins with the reference's shapes, layers and order")
+
+
 def check_reservation(design, report):
     if ("M7", "X") not in design.tracks:
         report.check("m7_reservation", False, "no M7 tracks")
@@ -423,7 +452,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the flow's settings files, later ones overriding earlier ones")
+    parser.add_argument("--max-utilization", type=float,
+                        help="hold the starting utilization to at most this percentage instead of 52 +- 1")
+    parser.add_argument("--reference", help="DEF whose outline, pins and pin order the layout must keep")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lef"))
@@ -434,11 +467,16 @@ def main():
         sys.exit(f"no LEF macros found in {args.lef_dir}")
     report = Report()
     floorplan = Def(args.floorplan, sites)
-    check_floorplan(floorplan, sizes, classes, report)
+    check_floorplan(floorplan, sizes, classes, report, args.max_utilization)
     placed = Def(args.placed, sites)
     boxes = check_macros(placed, sizes, classes, args.lanes, report)
     check_pins(placed, sizes, classes, boxes, report)
-    check_settings(read_settings(args.config), report)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
+    check_settings(settings, report)
+    if args.reference:
+        check_reference(placed, Def(args.reference, sites), report)
     check_reservation(placed, report)
     check_scan(placed, args.lanes, report)
     print(f"{report.passed} passed, {report.failed} failed")

@@ -26,16 +26,50 @@ step() {
     fi
 }
 
-# sources, bench, coverage and mutants
-step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/signoff/ci-function
+# A step started in the background; finish_steps waits for them and reports each in order.
+background=()
+start_step() {
+    local name=$1
+    shift
+    echo "=== $name (in the background): $*"
+    ( start=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "build/ci/$name.status" ) &
+    background+=("$name")
+}
 
-# release 1.1: the patched sources, their bench, coverage and mutants, the macro clock checks in
-# every bench run, and those checks and the SRAM clock comparison on their bad inputs
+finish_steps() {
+    wait
+    local name status seconds
+    for name in "${background[@]}"; do
+        read -r status seconds < "build/ci/$name.status" || status=1
+        if [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS $name (${seconds} s)"
+            tail -3 "build/ci/$name.log"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name (${seconds:-?} s)"
+            tail -40 "build/ci/$name.log"
+        fi
+    done
+    background=()
+}
+
+# sources, bench, coverage and mutants of release 1.0, release 1.1 and the 1.25 GHz grade, side by side
 step eco-sources make eco-sources
-step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
+step grade-sources make grade-sources
+start_step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-function
+start_step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-eco-function
+start_step grade-function signoff run signoff/tania_xeq_1250mhz.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-grade-function
+finish_steps
+
+# release 1.1 and the grade: the macro clock checks in every bench run, and those checks, the SRAM
+# clock comparison and the grade's SRAM clock and pin checks on their bad inputs
 step eco-bench-checks make eco-bench-checks
+step grade-bench-checks make grade-bench-checks
 step eco-assertion-cases make eco-assertion-cases
 step sram-clocks-cases make sram-clocks-cases
 
@@ -46,6 +80,8 @@ step place-gate make place-gate
 # floorplan and scan targets, and the check itself on its bad case
 step layout make check-layout
 step layout-cases make check-layout-cases
+step grade-layout-cases make grade-check-layout-cases
+step grade-cases make grade-cases
 
 # the hand-off checks on their bad cases (the views themselves come only from routing)
 step liberty-cases make check-liberty-cases

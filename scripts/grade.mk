@@ -26,4 +26,98 @@ GRADE_STAGES := synth floorplan place cts grt route final views equiv
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
+
+# layout check: release 1.0's outline, pins and pin order, and a starting utilization of at most 58%
+GRADE_REFERENCE_DEF := $(FLOW_RESULTS)/6_final.def
+GRADE_LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk --config $(GRADE_FLOW_CONFIG) \
+    --max-utilization 58
+.PHONY: grade-check-layout grade-check-layout-cases
+grade-check-layout: $(GRADE_REFERENCE_DEF)
+	$(GRADE_LAYOUT_CHECK) --floorplan $(GRADE_RESULTS)/2_floorplan.def --placed $(GRADE_RESULTS)/3_place.def \
+	    --reference $(GRADE_REFERENCE_DEF)
+
+# The bad case moves a pin, puts another on M6, grows the die and fills the core past 58%.
+GRADE_LAYOUT_CASES := tests/cases/check_layout_grade
+grade-check-layout-cases:
+	@mkdir -p $(BUILD)/checks
+	@$(GRADE_LAYOUT_CHECK) --floorplan $(GRADE_LAYOUT_CASES)/bad_layout.def --placed $(GRADE_LAYOUT_CASES)/bad_layout.def \
+	    --reference $(GRADE_LAYOUT_CASES)/reference.def > $(BUILD)/checks/grade_layout_cases.txt; \
+	status=$$?; cat $(BUILD)/checks/grade_layout_cases.txt; test $$status -eq 1
+	@for name in utilization reference_outline reference_pins; do \
+	    grep -q "^FAIL $$name" $(BUILD)/checks/grade_layout_cases.txt || { echo "missed: $$name"; exit 1; }; \
+	done
+	@echo "the grade's bad case fails the utilization, outline and pin checks"
+
+# every bench run of the grade's sources with the macro clock checks
+.PHONY: grade-bench-checks
+grade-bench-checks: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory eco-bench-checks ECO_DIR=$(GRADE_DIR) ECO_DESIGN=$(GRADE_DESIGN) \
+	    ECO_PATCHES="$(GRADE_PATCHES)" ECO_BENCH_DIR=$(GRADE_DIR)/bench_checks
+
+# sign-off of the grade's layout, then the own checks, the power figures and the hand-off checks
+# Everything runs whatever fails before it, and the target fails if anything failed.
+GRADE_SIGNOFF_RUN := build/signoff/grade_$(GRADE)
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_OWN_CHECKS = CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
+    SYNTH_NETLIST=$(GRADE_DIR)/synth/lanes$(LANES)/tania_xeq.v DESIGN_JSON=$(GRADE_DESIGN) CHECKS_DIR=$(GRADE_DIR)/checks \
+    MACRO_MODELS="$(GRADE_DIR)/src/sim/fakeram_256x64.sv $(GRADE_DIR)/src/sim/fakeram7_64x256.sv" \
+    POWER_SPEF=$(GRADE_SIGNOFF_RUN)/parasitics/TT.spef POWER_SDC=$(GRADE_SDC)
+GRADE_POWER_FIGURES = DESIGN_JSON=$(GRADE_DESIGN) POWER_FIGURES_NETLIST=$(GRADE_RESULTS)/6_final.v \
+    POWER_FIGURES_DEF=$(GRADE_RESULTS)/6_final.def POWER_FIGURES_SPEF=$(GRADE_SIGNOFF_RUN)/parasitics/TT.spef \
+    POWER_FIGURES_SDC=$(GRADE_SDC) POWER_FIGURES_LIMITS=signoff/tania_xeq_$(GRADE).limits.toml \
+    POWER_FIGURES_ACTIVITY=$(GRADE_DIR)/checks/stdcell_power POWER_FIGURES_DIR=$(GRADE_DIR)/checks/power
+GRADE_HANDOFF = VIEWS_DIR=$(GRADE_VIEWS_DIR) FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v \
+    SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) HANDOFF_DIR=$(GRADE_DIR)/handoff ABSTRACT_CASES_DIR=$(GRADE_DIR)/checks/check_abstract \
+    FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC)
+
+.PHONY: grade-signoff grade-own-checks grade-power-figures grade-handoff-checks grade-update-views
+grade-signoff: $(GRADE_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory grade-final grade-views || exit 1; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
+	for check in grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+grade-own-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_CHECKS)
+
+grade-power-figures:
+	$(MAKE) --no-print-directory power-figures $(GRADE_POWER_FIGURES)
+
+# the abstract and Liberty checks, and the abstract's pins against release 1.0's committed one
+grade-handoff-checks:
+	@status=0; \
+	for check in check-abstract check-liberty; do \
+	    $(MAKE) --no-print-directory $$check $(GRADE_HANDOFF) || status=1; \
+	done; \
+	python3 scripts/lef_pins.py --reference views/tania_xeq.lef --lef $(GRADE_VIEWS_DIR)/tania_xeq.lef || status=1; \
+	exit $$status
+
+# The committed release 2.0 views are copies of the built ones; the grade's sign-off holds the two equal.
+grade-update-views:
+	@mkdir -p views/release_2.0
+	cp $(GRADE_VIEWS_DIR)/tania_xeq.lef $(GRADE_VIEWS_DIR)/tania_xeq_ss.lib $(GRADE_VIEWS_DIR)/tania_xeq_ff.lib views/release_2.0/
+
 include tools/grade.mk
+
+# bad cases of the grade's SRAM clock summary and abstract pin comparison
+# Release 1.0's reports, whose SRAMs hang on buffers, must fail the first; release 1.0's abstract
+# with one pin moved by a micron must fail the second.
+.PHONY: grade-cases
+grade-cases:
+	@mkdir -p $(BUILD)/checks/cases/grade
+	@python3 scripts/grade_sram_clocks.py --reports $(SRAM_CLOCK_CASES)/release_ss.txt $(SRAM_CLOCK_CASES)/release_ff.txt \
+	    > $(BUILD)/checks/cases/grade/sram_clocks.txt; \
+	status=$$?; tail -1 $(BUILD)/checks/cases/grade/sram_clocks.txt; test $$status -eq 1 \
+	    && grep -q "^FAIL SRAM clocks: SS .* is clocked by BUFx8" $(BUILD)/checks/cases/grade/sram_clocks.txt \
+	    || { echo "grade-cases: the SRAM clock summary passed buffered SRAMs"; exit 1; }
+	@sed 's/RECT 108.864 145.176 108.888 145.260/RECT 109.864 145.176 109.888 145.260/' views/tania_xeq.lef \
+	    > $(BUILD)/checks/cases/grade/moved_pin.lef
+	@python3 scripts/lef_pins.py --reference views/tania_xeq.lef --lef $(BUILD)/checks/cases/grade/moved_pin.lef \
+	    > $(BUILD)/checks/cases/grade/lef_pins.txt; \
+	status=$$?; cat $(BUILD)/checks/cases/grade/lef_pins.txt; test $$status -eq 1 \
+	    && grep -q "^FAIL lef pins: 1 differences .*clk " $(BUILD)/checks/cases/grade/lef_pins.txt \
+	    || { echo "grade-cases: the pin comparison passed a moved pin"; exit 1; }
+	@echo "grade-cases: both checks failed on their bad inputs"

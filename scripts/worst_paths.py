@@ -83,6 +83,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="a sign-off output folder")
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--input-delay", default="365", help="the func input delay that port slacks count against, ps")
     args = parser.parse_args()
 
     func_ss = read_slacks(args.folder, "func", "SS")
@@ -110,7 +111,7 @@ def main():
     outputs = [row for row in setup if row["port"]]
     if not inputs or not outputs:
         sys.exit("no port paths in the slack table")
-    table("Input ports to registers, mode func, SS (slack against the 365 ps input delay)", inputs, 5)
+    table(f"Input ports to registers, mode func, SS (slack against the {args.input_delay} ps input delay)", inputs, 5)
     table("Registers to output ports, mode func, SS (slack against the 410 ps output delay)", outputs, 5)
 
 
