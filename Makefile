@@ -98,8 +98,8 @@ check-layout: $(FLOORPLAN_DEF) $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
-# sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database,
-# each followed by the project's own checks
+# sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database, then
+# of the 1.25 GHz grade from its own synthesis, each followed by the project's own checks
 # Everything runs whatever the verdicts, and the target fails if anything fails. The release run
 # is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
 SIGNOFF_FLAGS ?=
@@ -111,6 +111,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) power-figures power-figures-cases || status=1; \
 	$(MAKE) handoff-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 include tools/tools.mk

@@ -30,6 +30,7 @@ MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 # Power takes the parasitics that sign-off extracted, when given, else estimates them from placement.
 POWER_SPEF ?=
 POWER_SDC ?= constraints/tania_xeq.func.sdc
+POWER_PERIOD_NS ?=
 
 TWO_STATE_SIM := $(abspath tools/two_state_sim.sh)
 SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) --threads $(CHECK_THREADS) \
@@ -42,7 +43,7 @@ STDCELL_POWER = python3 scripts/stdcell_power.py --design $(DESIGN_JSON) --sdc $
     --platform $(ASAP7) --lef $(KIT_LEFS) --liberty $(TYPICAL_LIBERTY) $(MACRO_LIBERTY) \
     --sim-liberty $(TYPICAL_LIBERTY) --macro-models $(MACRO_MODELS) --threads $(CHECK_THREADS) \
     --compiler $(TWO_STATE_SIM) \
-    $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS))
 
 .PHONY: own-checks own-checks-cases check-scan-shift check-reset-x check-clock-gating check-slvt-share \
     check-stdcell-power

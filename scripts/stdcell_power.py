@@ -101,7 +101,7 @@ def bench_activity(arguments, design, root, build):
     if run(command, os.path.join(build, "verilator.log")):
         raise RuntimeError(f"the bench did not build on the netlist, see {build}/verilator.log")
 
-    period = design["clocks"][0]["period_ns"]
+    period = arguments.period_ns or design["clocks"][0]["period_ns"]
     activity = {}
     for name, plusargs in (("workload", arguments.workload), ("idle", arguments.idle),
                            ("partial", arguments.partial)):
@@ -185,6 +185,7 @@ def main():
     parser.add_argument("--sim-liberty", nargs="+", required=True, help="Liberty for the cell models")
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--compiler", required=True, help="the two-state simulator's build command, with Verilator's options")
+    parser.add_argument("--period-ns", type=float, help="bench clock period, in place of the design description's")
     parser.add_argument("--workload", default="+test=workload")
     parser.add_argument("--idle", default="+test=idle")
     parser.add_argument("--partial", default="+test=partial")

@@ -23,9 +23,11 @@ name = "fakeram_256x64"
 name = "fakeram7_64x256"
 model = ["build/grade/1250mhz/src/sim/fakeram7_64x256.sv"]
 
+# The bench clocks at the design description's 909 ps unless told, and power is taken at the
+# signed-off period.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.8"
 
 [[inserted]]
 hold = { scan_en = 0 }
