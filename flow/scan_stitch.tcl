@@ -220,40 +220,49 @@ foreach pin $pins {
     [lindex $pin 2] connect $root
 }
 
-# The clock gates' test enables stay on the root net. Where they and the tree's top buffers come
-# to more than 32 pins (release 2.0 adds eight SRAM clock gates), the gates' pins get buffers of
-# their own, grouped by place as above.
+# The clock gates' test enables stay where synthesis and placement put them, on the root net and
+# on the buffers that the placer's repair added below it. Where such a net comes to more than 32
+# pins (release 2.0 adds eight SRAM clock gates), its gates' pins get buffers of their own,
+# grouped by place as above.
 set root_fanout 32
-if {[llength [$root getITerms]] > $root_fanout} {
+set front [list [port_net scan_en]]
+set index 0
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
     set gate_pins {}
-    foreach iterm [$root getITerms] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm SE]} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && ![string match scan_enable_* [$inst getName]]} {
+            lappend front [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"} {
             lassign [$inst getLocation] x y
             lappend gate_pins [list $x $y $iterm]
         }
     }
-    set index 0
+    if {[llength [$net getITerms]] <= $root_fanout + 1} continue
     foreach group [split_by_place $gate_pins $leaf_fanout] {
         set name "scan_enable_gates_$index"
         set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-        set net [odb::dbNet_create $block $name]
-        [$buffer findITerm Y] connect $net
+        set gate_net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $gate_net
         set sum_x 0
         set sum_y 0
         foreach pin $group {
             [lindex $pin 2] disconnect
-            [lindex $pin 2] connect $net
+            [lindex $pin 2] connect $gate_net
             set sum_x [expr {$sum_x + [lindex $pin 0]}]
             set sum_y [expr {$sum_y + [lindex $pin 1]}]
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $root
+        [$buffer findITerm A] connect $net
         incr index
         incr buffers
     }
-    utl::report "Scan: [llength $gate_pins] clock gate test enables moved below $index buffers"
+    utl::report "Scan: [llength $gate_pins] clock gate test enables on [$net getName] moved below buffers"
 }
 utl::report "Scan: scan_en tree of $buffers buffers in $level levels"
 

@@ -32,7 +32,7 @@ GRADE_REFERENCE_DEF := $(FLOW_RESULTS)/6_final.def
 GRADE_LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk --config $(GRADE_FLOW_CONFIG) \
     --max-utilization 58
 .PHONY: grade-check-layout grade-check-layout-cases
-grade-check-layout: $(GRADE_REFERENCE_DEF)
+grade-check-layout: $(FINAL_GDS)
 	$(GRADE_LAYOUT_CHECK) --floorplan $(GRADE_RESULTS)/2_floorplan.def --placed $(GRADE_RESULTS)/3_place.def \
 	    --reference $(GRADE_REFERENCE_DEF)
 
