@@ -524,6 +524,82 @@ Release 1.1 is made as an ECO on the routed layout of release 1.0
 (the integration notes and the run records give the figures): each macro's own
 clock buffer is replaced by the gate at its place.
 
+The 1.25 GHz grade (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs release 1.1's function at 800 ps (1.25 GHz) in release 1.x's
+outline and pins, so that it takes release 1.1's place on the chip. It is
+built from its own synthesis, with constraints of its own
+(``constraints/tania_xeq_1250mhz.func.sdc`` and ``.shift.sdc``). Any RTL
+change of the grade is a patch under ``grades/1250mhz/``, applied on top of
+release 1.1's patch to a copy of the frozen sources.
+
+The loop keeps its ten stages, the result path its seven, and L10 its single
+cycle. Synthesis aimed at 800 ps maps the filter's products and sums for the
+new period, and with SLVT allowed the stage table of release 1.x meets 800 ps
+unchanged, so the grade has no RTL patch of its own. The run record of the
+grade gives the slack of each stage at placement, after the tree and at
+sign-off.
+
+.. list-table:: Stages at 800 ps
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Budget
+   * - L1
+     - window and coefficients registered
+     - 773 ps, register to register
+   * - L2
+     - products of the seven taps of each channel
+     - 773 ps
+   * - L3
+     - partial sums of taps 0 to 3 and 4 to 6
+     - 773 ps
+   * - L4
+     - 27-bit sum
+     - 773 ps
+   * - L5 to L7
+     - round and saturate, compares, error select, as in release 1.x
+     - 773 ps each
+   * - L8
+     - (at the entry of well ``n+7``) sign times intensity, shift and round
+     - 773 ps
+   * - L9, L10
+     - terms registered; saturating accumulate into the bank
+     - 773 ps each
+
+.. list-table:: Timing budgets at 800 ps
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left for logic
+   * - input port to first register
+     - 800 - 27 - 321.6 = 451.4 ps
+     - one register with its input buffer and a little logic
+   * - last register to output port
+     - 800 - 27 - 410 = 363 ps
+     - the output register and its buffer only
+   * - ``m<L>_axis_tready`` to the port registers
+     - 451.4 ps
+     - load enable, read pointer and free count
+   * - SRAM read data to register
+     - 800 - 27 - 240 = 533 ps
+     - a register next to the macro
+   * - coefficient store enable to its clock gate
+     - the 146 ps of slack at 909 ps, less 109 ps, about 37 ps
+     - the OR of the read and write enables
+   * - loop accumulate (L10)
+     - 800 - 27 = 773 ps
+     - 16-bit saturating add and bank input mux
+
+The input delay is 40.2% of the period, since the extraction block that
+drives the inputs abuts this one and speeds up with it. The output delay
+stays at 410 ps, because the quality scorer sits across a channel whose wire
+delay does not scale. The drop analysis takes 2.85 and 4.55 mW per macro, the
+release 1.x figures scaled with the clock.
+
 Floorplan
 ---------
 
