@@ -71,7 +71,7 @@ GRADE_HANDOFF = VIEWS_DIR=$(GRADE_VIEWS_DIR) FINAL_DEF=$(GRADE_RESULTS)/6_final.
     FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC)
 
 .PHONY: grade-signoff grade-own-checks grade-power-figures grade-handoff-checks grade-update-views
-grade-signoff: $(GRADE_DESIGN)
+grade-signoff: $(GRADE_DESIGN) $(FINAL_GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory grade-final grade-views || exit 1; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
