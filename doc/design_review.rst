@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time, also before any run, on the
 ordering rules. The release 1.1 ECO (rows E1 to E4) was reviewed once before
-its scripts were written, with the released project at hand. Each row gives the failing case, its severity, the change to
+its scripts were written, with the released project at hand, and so was the
+1.25 GHz grade of release 2.0 (rows G1 to G6). Each row gives the failing case, its severity, the change to
 the specification or the reason for none, and the bench run or script that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -164,3 +165,63 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - None: a configuration that includes ``tania_xeq.limits.toml`` under
        another name passes the lock check.
      - CI's lock check on ``signoff/tania_xeq_sram_clock_gating.toml``
+   * - G1
+     - Release 1.x's clock hooks take each macro's clock pin off the net before
+       the tree and hang it on a new BUFx8 afterwards. On the grade's netlist,
+       where the pin hangs on its own gate, the eight gates would drive nothing
+       and every macro would be clocked on every edge.
+     - serious
+     - The hooks find a macro's own gate and take the gate's clock pin off the
+       net instead. After the tree the gate is placed beside the macro's clock
+       pin, sized to ICGx5p33DC, and driven from the level above the nearest
+       free leaf, where release 1.x put the buffer. Release 1.0's layout is
+       unchanged by this.
+     - ``make grade-sram-clocks``: every macro behind its own gate, arrival,
+       slew, input hold and gate enable setup at SS and FF (run ``grade-1``);
+       ``make grade-bench-checks`` (the macro clock checks in all 12 bench
+       runs); idle power beside release 1.1's; ``make grade-cases`` fails on
+       release 1.0's buffered macros
+   * - G2
+     - Leaving placement 5% short sends failing classes to the tree, which
+       cost release 1.0 26.5 ps, on cells already in SLVT.
+     - serious
+     - RTL changes for every class short at placement, until the worst slack
+       at placement is at least 0 ps at SS. Synthesis aimed at 800 ps left no
+       class short (+3.9 ps, L2 filter products), so no RTL change was needed.
+     - ``make grade-slack`` by class at placement and after the tree, and
+       sign-off's slack (runs ``grade-trial-1``, ``grade-1``)
+   * - G3
+     - The L8 lever named the intensity, but the worst L8 path starts at
+       ``entry_index`` and reads the error-sign queue.
+     - minor
+     - The term is computed ahead for both signs and the read index is
+       registered. That restructure was tried at placement (L8 from +26.8 to
+       +182.5 ps) and is kept as a trial, since L8 met 800 ps without it.
+     - L8 class slack at placement and sign-off (runs ``grade-trial-1``,
+       ``grade-trial-2``, ``grade-1``)
+   * - G4
+     - No result-path stage has a cycle to give up: the caller and error
+       class keeps 288 ps at 800 ps and its two steps would need about 900 ps
+       in one.
+     - minor
+     - The stage boundaries stay. The explicit filter structures (Booth
+       recoding, compressor trees, prefix adders) were tried at placement and
+       are kept as a trial for the same reason as G3.
+     - Filter class slacks at placement and sign-off (runs ``grade-trial-1``,
+       ``grade-trial-2``, ``grade-1``)
+   * - G5
+     - At 45.2% of the period the scorer would get 361.6 ps for a channel
+       whose wire delay does not scale.
+     - serious
+     - The output delay stays at 410 ps in ``func``; the inputs keep 40.2% of
+       the period (321.6 ps).
+     - Sign-off timing with the grade's limits (run ``grade-1``); the SS
+       Liberty model against the port budgets (``make grade-handoff-checks``)
+   * - G6
+     - The layout check holds 51% to 53% starting utilization, which fails
+       once cell area grows in the fixed core.
+     - serious
+     - The grade's layout check holds the outline, pins and pin order equal to
+       release 1.0's final DEF and the starting utilization at most 58%.
+     - ``make grade-check-layout`` (52.45%, run ``grade-1``) and its bad case,
+       ``make grade-check-layout-cases`` in CI

@@ -18,14 +18,20 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE
 .PHONY: grade-sources
 grade-sources: $(GRADE_DESIGN)
 
+# grade-bench-checks reuses release 1.1's bench target with this folder, whose own rule then builds it
+ifneq ($(ECO_DESIGN),$(GRADE_DESIGN))
 $(GRADE_DESIGN): $(call hashed,$(FROZEN_SOURCES) $(GRADE_PATCHES) scripts/eco_sources.py)
 	python3 scripts/eco_sources.py --out $(GRADE_DIR) $(GRADE_PATCHES)
+endif
 
 # the grade's stages, each saved in the grade's own folder
-GRADE_STAGES := synth floorplan place cts grt route final views equiv
-.PHONY: $(addprefix grade-,$(GRADE_STAGES))
+GRADE_STAGES := synth floorplan place cts grt route final views equiv clock-tree-report
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-picture
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
+
+grade-picture: $(GRADE_DESIGN)
+	$(GRADE_MAKE) picture-final PICTURE_FINAL_PNG=doc/pictures/release_2.0.png
 
 # layout check: release 1.0's outline, pins and pin order, and a starting utilization of at most 58%
 GRADE_REFERENCE_DEF := $(FLOW_RESULTS)/6_final.def

@@ -19,10 +19,11 @@ picture-placed: $(PLACE_DEF)
 	    PICTURE_PNG=$(abspath doc/pictures/placed.png) openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_RESULTS)/picture_placed.log 2>&1
 
+PICTURE_FINAL_PNG ?= doc/pictures/final.png
 .PHONY: picture-final
 picture-final: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_RESOLUTION=0.25 \
-	    PICTURE_PNG=$(abspath doc/pictures/final.png) openroad -no_init -exit flow/picture.tcl \
+	    PICTURE_PNG=$(abspath $(PICTURE_FINAL_PNG)) openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_RESULTS)/picture_final.log 2>&1
 
 # clock tree by level, leaf and gate, and the hold cells by path class, of the final layout
