@@ -533,7 +533,12 @@ def main():
     parser.add_argument("--layout", help="the GDS the model was written from, which the sign-off run must have judged")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--from-arrival", action="store_true",
+                        help="count the budgets from the mean register clock arrival of the --signoff run, as the "
+                             "constraints do, rather than from the clock pin")
     arguments = parser.parse_args()
+    if arguments.from_arrival and not (arguments.budgets and arguments.signoff):
+        parser.error("--from-arrival needs --budgets and --signoff")
 
     label = os.path.basename(arguments.liberty)
     try:
@@ -612,6 +617,19 @@ def main():
             fixed_output["total_output_net_capacitance"] = sdc["load"] * model.load_scale
         input_budget = (period - uncertainty - sdc["input_delay"]) * model.time_scale
         output_budget = (period - uncertainty - sdc["output_delay"]) * model.time_scale
+
+        # From the mean arrival, an input's setup arc grows by the arrival and an output's
+        # clock-to-output arc shrinks by it.
+        shift = {"input": 0.0, "output": 0.0}
+        if arguments.from_arrival:
+            try:
+                _, mean_arrival, _, _ = signoff_ports(arguments.signoff, arguments.mode, arguments.corner, expected)
+            except CheckError as error:
+                print(f"FAIL unreadable: {error}")
+                return 1
+            shift = {"input": -mean_arrival, "output": mean_arrival}
+            print(f"budgets counted from the mean clock arrival, {mean_arrival:.1f} ps after the clock pin "
+                  f"({arguments.mode} {arguments.corner}, {arguments.signoff})")
         print(f"budgets: input setup arc within {period:g} - {uncertainty:g} - {sdc['input_delay']:g} = "
               f"{input_budget:g} ps, output clock-to-output arc within {period:g} - {uncertainty:g} - "
               f"{sdc['output_delay']:g} = {output_budget:g} ps")
@@ -638,7 +656,7 @@ def main():
                             worst = (value, f"{port} {table.kind} ({kind} {group} at line {arc['line']}), {entry}")
             if worst is None:
                 continue
-            margin = budget - worst[0]
+            margin = budget - worst[0] + shift[expected[port]]
             name = group_of(port)
             if name not in groups:
                 groups[name] = {"direction": expected[port], "bits": 0, "worst": None, "margin": None, "entry": ""}
@@ -647,8 +665,9 @@ def main():
             if record["margin"] is None or margin < record["margin"]:
                 record.update(worst=worst[0], margin=margin, entry=worst[1])
             if margin < 0:
+                moved = f", {-shift[expected[port]]:+.1f} ps from the clock pin to the mean arrival" if arguments.from_arrival else ""
                 failures.append(f"FAIL budget: {port} {'setup' if port in inputs else 'clock-to-output'} "
-                                f"{worst[0]:.1f} ps is over its {budget:g} ps budget by {-margin:.1f} ps "
+                                f"{worst[0]:.1f} ps{moved} is over its {budget:g} ps budget by {-margin:.1f} ps "
                                 f"({worst[1]})")
         print()
         print(f"{'port group':<16} {'dir':<4} {'bits':>4} {'worst arc':>10} {'budget':>7} {'margin':>7}  entry")
@@ -680,8 +699,12 @@ def main():
                                 f"so the comparison would mix two layouts")
             print(f"sign-off {arguments.signoff}: verdict {report.get('verdict')}, worst setup {overall:.1f} ps, "
                   f"port delays from the mean clock arrival {arrival:.1f} ps ({arguments.mode} {arguments.corner})")
-            print("estimate: the model margin moved to sign-off's reference, less the mean arrival for inputs "
-                  "and plus it for outputs; residual: estimate less sign-off slack")
+            if arguments.from_arrival:
+                print("estimate: the model margin, already counted from the mean arrival; residual: estimate less "
+                      "sign-off slack")
+            else:
+                print("estimate: the model margin moved to sign-off's reference, less the mean arrival for inputs "
+                      "and plus it for outputs; residual: estimate less sign-off slack")
             print()
             print(f"{'port group':<16} {'dir':<4} {'model':>7} {'sign-off':>9} {'diff':>7} {'estimate':>9} "
                   f"{'residual':>9}  flag  sign-off worst path")
@@ -697,7 +720,9 @@ def main():
                 port = min(bits, key=lambda bit: slack[bit][0])
                 value, path = slack[port]
                 difference = record["margin"] - value
-                estimate = record["margin"] + (-arrival if record["direction"] == "input" else arrival)
+                estimate = record["margin"]
+                if not arguments.from_arrival:
+                    estimate += -arrival if record["direction"] == "input" else arrival
                 residual = estimate - value
                 flag = "FLAG" if abs(difference) > FLAG_PS else ""
                 flagged += bool(flag)

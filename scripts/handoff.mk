@@ -13,6 +13,9 @@ TOP_RTL ?= rtl/tania_xeq.sv
 SCAN_LIBERTY ?= $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 CHECK_LIBERTY = python3 scripts/check_liberty.py --sdc $(FUNC_SDC)
+# --from-arrival counts the port budgets from the mean register clock arrival, as the constraints
+# do, in place of the clock pin (release 2.0, whose clock insertion is most of its output budget).
+LIBERTY_BUDGET_FLAGS ?=
 SCAN_CHAINS = python3 scripts/scan_chains.py --liberty $(SCAN_LIBERTY) --shift-sdc $(SHIFT_SDC)
 
 .PHONY: check-liberty check-liberty-cases scan-chains scan-chains-cases
@@ -22,7 +25,7 @@ SCAN_CHAINS = python3 scripts/scan_chains.py --liberty $(SCAN_LIBERTY) --shift-s
 check-liberty:
 	@status=0; \
 	$(CHECK_LIBERTY) --rtl $(TOP_RTL) --liberty $(VIEWS_DIR)/tania_xeq_ss.lib --budgets --signoff $(SIGNOFF_RUN) \
-	    --layout $(VIEWS_DIR)/tania_xeq.gds || status=1; \
+	    --layout $(VIEWS_DIR)/tania_xeq.gds $(LIBERTY_BUDGET_FLAGS) || status=1; \
 	$(CHECK_LIBERTY) --rtl $(TOP_RTL) --liberty $(VIEWS_DIR)/tania_xeq_ff.lib || status=1; \
 	exit $$status
 
@@ -45,6 +48,11 @@ check-liberty-cases:
 	    > $(HANDOFF_DIR)/truncated.txt; \
 	status=$$?; cat $(HANDOFF_DIR)/truncated.txt; test $$status -eq 1
 	@$(call expect_line,$(HANDOFF_DIR)/truncated.txt,'^FAIL unreadable: .*file ends inside a group',truncated model)
+	@$(CHECK_LIBERTY) --liberty $(LIBERTY_CASES)/bad_model.lib --rtl $(LIBERTY_CASES)/case_top.sv --top xeq_case \
+	    --budgets --signoff $(LIBERTY_CASES)/signoff_late_clock --from-arrival > $(HANDOFF_DIR)/late_clock.txt; \
+	status=$$?; cat $(HANDOFF_DIR)/late_clock.txt; test $$status -eq 1
+	@$(call expect_line,$(HANDOFF_DIR)/late_clock.txt,'^FAIL budget: din.0. setup 50.0 ps. +480.0 ps from the clock pin',late clock)
+	@! grep -q '^FAIL budget: dout' $(HANDOFF_DIR)/late_clock.txt || { echo "late clock: dout not moved by the arrival"; exit 1; }
 	@echo "check-liberty-cases: the check fails on each bad model"
 
 # The scan shift check's own bad case, a flop skipped in chain 5, must also break the description.
