@@ -88,6 +88,7 @@ step liberty-cases make check-liberty-cases
 
 # the DRC window coverage script on its made-up die and bad inputs
 step drc-windows-cases make drc-windows-cases
+step eco-windows-cases make eco-windows-cases
 
 # placed netlist against the RTL
 step equivalence make equiv

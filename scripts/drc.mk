@@ -14,15 +14,41 @@ DRC_WINDOWS = python3 scripts/drc_windows.py
 
 drc-draws: $(addsuffix /report.json,$(DRC_DRAW_DIRS))
 
+drc_draw = signoff run $(1) --only drc --seed $(2) -j $(DRC_THREADS) --out $(3) > $(3).log 2>&1; \
+    status=$$?; tail -4 $(3).log; test -f $(3)/report.json || exit 1; exit $$status
+
 $(BUILD)/signoff/drc_%/report.json: $(FINAL_GDS)
-	signoff run signoff/tania_xeq.toml --only drc --seed $* -j $(DRC_THREADS) --out $(@D) > $(@D).log 2>&1; \
-	    status=$$?; tail -4 $(@D).log; test -f $@ || exit 1; exit $$status
+	$(call drc_draw,signoff/tania_xeq.toml,$*,$(@D))
 
 DRC_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 drc-coverage: drc-draws
 	$(DRC_WINDOWS) --require-all --def $(FINAL_DEF) $(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
 	    $(SIGNOFF_RUN) $(DRC_DRAW_DIRS)
+
+# release 1.1: seeded draws on the SRAM clock gating ECO's layout
+# eco-drc-coverage lists the windows that the ECO changed (cells added, removed, resized or moved,
+# from the two final DEFs) and fails while any of them is unchecked by the ECO's sign-off run and
+# its draws. The ECO's make include comes later, so its results folder is spelled out here.
+ECO_DRC_CONFIG ?= signoff/tania_xeq_sram_clock_gating.toml
+ECO_DRC_RESULTS := $(BUILD)/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes$(LANES)
+ECO_DRC_SEEDS ?= 2 20 21 22 23 24
+ECO_DRC_DRAW_DIRS := $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_$(seed))
+ECO_CELL_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(DRC_MACRO_LEFS)
+ECO_WINDOWS = python3 scripts/eco_windows.py
+
+.PHONY: eco-drc-draws eco-drc-coverage eco-windows-cases
+
+eco-drc-draws: $(addsuffix /report.json,$(ECO_DRC_DRAW_DIRS))
+
+$(BUILD)/signoff/eco_drc_%/report.json: $(ECO_DRC_RESULTS)/6_final.gds
+	$(call drc_draw,$(ECO_DRC_CONFIG),$*,$(@D))
+
+eco-drc-coverage: eco-drc-draws
+	@$(DRC_WINDOWS) --def $(ECO_DRC_RESULTS)/6_final.def $(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
+	    $(ECO_SIGNOFF_RUN) $(ECO_DRC_DRAW_DIRS)
+	$(ECO_WINDOWS) --wiring --before $(FINAL_DEF) --after $(ECO_DRC_RESULTS)/6_final.def $(addprefix --lef ,$(ECO_CELL_LEFS)) \
+	    $(ECO_SIGNOFF_RUN) $(ECO_DRC_DRAW_DIRS)
 
 # bad cases: a made-up 30 x 20 um die with draws of its own; two good draws cover it, a third
 # has a clip at a window edge that stays unplaced, and each bad input must fail with the line of
@@ -58,3 +84,39 @@ drc-windows-cases:
 	@$(call drc_case,macro_not_placed,--def $(DRC_CASES_DIR)/draws/die.def \
 	    --macro-lef $(DRC_CASES_DIR)/draws/block.lef $(DRC_CASES_DIR)/draws/south)
 	@echo "drc-windows-cases: the good draws covered the die and every bad input failed as expected"
+
+# ECO window cases: a made-up 30 x 20 um die changed between two DEFs; the good draws check all
+# five ECO windows, and each bad input must fail with the line of its .expected file.
+ECO_WINDOW_CASES := tests/cases/eco_windows
+ECO_WINDOW_CASES_DIR ?= $(BUILD)/checks/eco_windows
+ECO_CASE_INPUTS = $(ECO_WINDOW_CASES_DIR)/inputs
+
+eco_window_case = $(ECO_WINDOWS) $(4) --lef $(ECO_CASE_INPUTS)/cells.lef --before $(ECO_CASE_INPUTS)/before.def \
+    --after $(ECO_CASE_INPUTS)/$(2) $(addprefix $(ECO_CASE_INPUTS)/,$(3)) > $(ECO_WINDOW_CASES_DIR)/$(1).txt; \
+    status=$$?; cat $(ECO_WINDOW_CASES_DIR)/$(1).txt; \
+    test $$status -eq 1 || { echo "eco-windows-cases: $(1) did not fail"; exit 1; }; \
+    grep -q -f $(ECO_WINDOW_CASES)/$(1).expected $(ECO_WINDOW_CASES_DIR)/$(1).txt \
+        || { echo "eco-windows-cases: $(1) missed its line"; exit 1; }
+
+eco-windows-cases:
+	@python3 $(ECO_WINDOW_CASES)/make_cases.py $(ECO_CASE_INPUTS)
+	@$(ECO_WINDOWS) --wiring --lef $(ECO_CASE_INPUTS)/cells.lef --before $(ECO_CASE_INPUTS)/before.def \
+	    --after $(ECO_CASE_INPUTS)/after.def $(ECO_CASE_INPUTS)/south $(ECO_CASE_INPUTS)/north \
+	    > $(ECO_WINDOW_CASES_DIR)/good.txt \
+	    || { cat $(ECO_WINDOW_CASES_DIR)/good.txt; echo "eco-windows-cases: the good draws failed"; exit 1; }
+	@grep -q "^  (0, 0) (0, 1) (1, 0) (1, 1) (2, 0)$$" $(ECO_WINDOW_CASES_DIR)/good.txt \
+	    && grep -q "^checked 5 of 5 ECO windows" $(ECO_WINDOW_CASES_DIR)/good.txt \
+	    && grep -q "touch 4 windows, 1 of them outside the ECO windows" $(ECO_WINDOW_CASES_DIR)/good.txt \
+	    || { cat $(ECO_WINDOW_CASES_DIR)/good.txt; echo "eco-windows-cases: the good draws gave other windows"; exit 1; }
+	@$(call eco_window_case,uncovered,after.def,south)
+	@$(call eco_window_case,unplaced_clip,after.def,south north_edge)
+	@$(call eco_window_case,same,before.def,south north)
+	@$(call eco_window_case,unknown_master,unknown_master.def,south north)
+	@$(call eco_window_case,other_die,other_die.def,south north)
+	@$(call eco_window_case,unplaced_cell,unplaced.def,south north)
+	@$(call eco_window_case,count,count.def,south north)
+	@$(call eco_window_case,outside,outside.def,south north)
+	@$(call eco_window_case,star,star.def,south north,--wiring)
+	@$(call eco_window_case,violations,after.def,south north_violations)
+	@$(call eco_window_case,no_report,after.def,south no_report)
+	@echo "eco-windows-cases: the good draws checked every ECO window and every bad input failed as expected"
