@@ -26,3 +26,12 @@ grade-sram-clocks:
 	    REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=ff $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/sram_clock_report.tcl \
 	    > $(GRADE_DIR)/clocks/ff.txt 2>&1 || (tail -20 $(GRADE_DIR)/clocks/ff.txt; exit 1)
 	python3 scripts/grade_sram_clocks.py --reports $(GRADE_DIR)/clocks/ss.txt $(GRADE_DIR)/clocks/ff.txt
+
+# clock tree by level, leaf and gate, and the hold cells by class, of the grade's final layout
+# The release 1.x target runs OpenROAD, which cannot read laypnr's database; this one runs laypnr.
+.PHONY: grade-clock-tree-report
+grade-clock-tree-report:
+	REPORT_ODB=$(GRADE_RESULTS)/6_final.odb REPORT_SDC=$(GRADE_RESULTS)/6_final.sdc \
+	    $(PNR_EXE) -no_init -exit -threads $(THREADS) flow/clock_tree_report.tcl > $(GRADE_DIR)/clock_tree.txt 2>&1; \
+	status=$$?; sed -n '/^Clock tree of/,$$p' $(GRADE_DIR)/clock_tree.txt | head -12; \
+	sed -n '/^Totals/,$$p' $(GRADE_DIR)/clock_tree.txt | grep -v "^read \|^\[INFO"; exit $$status
