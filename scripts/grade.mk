@@ -25,7 +25,7 @@ $(GRADE_DESIGN): $(call hashed,$(FROZEN_SOURCES) $(GRADE_PATCHES) scripts/eco_so
 endif
 
 # the grade's stages, each saved in the grade's own folder
-GRADE_STAGES := synth floorplan place cts grt route final views equiv clock-tree-report
+GRADE_STAGES := synth floorplan place cts grt route final views equiv
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-picture
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
