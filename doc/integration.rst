@@ -382,3 +382,99 @@ double count of the macros as in release 1.0.
 The release 1.0 views in ``views/`` stay as they were; each release's
 sign-off configuration holds its own committed views equal to the rebuilt
 ones. ``make eco-update-views`` copies the release 1.1 views after a change.
+
+Release 2.0 (1.25 GHz)
+----------------------
+
+Release 2.0 runs release 1.1's function at 800 ps and takes release 1.1's
+place on the chip: the outline, pins, pin order, M7 reservation and supply
+straps are those of release 1.0, held by the sign-off command's ``[frozen]``
+check against release 1.0's final DEF, and the LEF abstract has the same
+pins and size (``make grade-handoff-checks`` compares them). Everything
+inside is placed and routed anew. The chip sees three differences.
+
+* The timing models are at 800 ps. The inputs keep 40.2% of the period
+  (321.6 ps outside, 451.4 ps inside) and the outputs 410 ps outside (363 ps
+  inside). Sign-off's least input slack is ``m0_axis_tready`` at 31.2 ps and
+  its least output slack ``m0_axis_tuser`` at 192.6 ps.
+* The clock reaches the registers later, because the tree is deeper (run
+  ``grade-1``, the project's SRAM clock report, mode ``func``):
+
+  .. list-table:: Register clock arrival, ps
+     :header-rows: 1
+
+     * - Corner
+       - Mean
+       - Minimum
+       - Maximum
+     * - SS
+       - 290.2
+       - 280.3
+       - 318.6
+     * - FF
+       - 178.1
+       - 170.8
+       - 190.6
+
+  The port budgets count from the mean arrival, so the chip's tree must
+  balance the block's clock pin by it, as for release 1.x. The Liberty
+  models' arcs start at the pin and hold the insertion: an output arc there
+  is up to 449 ps, so a pin clocked at the chip's reference without that
+  balance would miss the scorer's 410 ps by up to 86 ps. Counted from the mean
+  arrival, the SS model meets every budget, with 7.0 ps left at
+  ``m0_axis_tready``.
+* Hold inside the block is +6.7 ps at FF and +25.4 ps at SS, setup +16.7 ps
+  at SS. With the 4 to 6 ps that flat chip timing may take at FF, about 1 to
+  3 ps would remain.
+
+.. list-table:: Release 2.0 power at 1.25 GHz, one block, mW (run ``grade-1``)
+   :header-rows: 1
+
+   * - Load
+     - Total (estimate)
+     - SRAMs (estimate)
+     - Standard cells
+     - Clock
+     - Release 1.1 total
+   * - Full (``test=workload``)
+     - 48.85
+     - 10.43
+     - 38.43
+     - 7.96
+     - 41.15
+   * - Idle (``test=idle``)
+     - 4.32
+     - 1.32
+     - 3.00
+     - 1.69
+     - 3.62
+   * - Partial (``test=partial``)
+     - 14.72
+     - 3.66
+     - 11.07
+     - 3.17
+     - 12.37
+
+The four blocks draw 195.4 mW at full load, 17.3 mW idle and 58.9 mW at
+partial load. The SRAM parts rest on the typical-only models. The drop
+analysis takes 2.85 and 4.55 mW per macro, and the drop is 1.48%.
+
+.. list-table:: Release 2.0 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/grade/1250mhz/views/``
+     - ``make grade-views``
+   * - LEF abstract
+     - ``views/release_2.0/tania_xeq.lef`` (committed)
+     - ``make grade-views``, checked by ``make grade-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``, 800 ps
+     - ``views/release_2.0/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make grade-views``, checked by ``make grade-handoff-checks``
+
+``make grade-update-views`` copies the release 2.0 views after a change, and
+the grade's sign-off configuration, ``signoff/tania_xeq_1250mhz.toml``, holds
+the committed copies equal to the rebuilt ones.

@@ -108,6 +108,29 @@ line 179). Mutants 3 and 15 were set aside by the command's rule. Mutant 15
 sticks lane 0's coefficient store chip enable at one, a fault for the macro
 clock checker, which sign-off's mutant runs do not include.
 
+Release 2.0: the 1.25 GHz grade
+-------------------------------
+
+The grade's sources are release 1.1's, with no RTL patch of its own, so its
+function checks repeat release 1.1's on a new netlist. In run ``grade-1``
+sign-off's bench passed all twelve runs (957 wells per 1,000 cycles),
+coverage was 100% of lines and 99.4% of branches, mutants were caught 30 of
+30 and 19 of 20 in control logic with the same survivor (number 106 there),
+and the gate-level runs passed on the grade's synthesized and final netlists.
+``make grade-bench-checks`` runs all twelve bench runs on the grade's sources
+with the macro clock checks, and all pass. CI runs both on every landing.
+
+The bench clocks at the design description's 909 ps, which the grade keeps,
+so the bench runs prove the function but not the function at 800 ps. Timing
+at 800 ps is sign-off's. The power runs, in sign-off and in the
+standard-cell power check, clock the bench at 800 ps (``+period_ns=0.8``),
+and all three loads end in ``BENCH PASS`` there.
+
+The restructured filter and L8 term that were tried at placement
+(``grades/1250mhz/trials/filter_and_l8.patch``) passed the same bench,
+coverage and mutant checks, with every mutant drawn in their new logic
+caught, but they are not part of the grade.
+
 Known weaknesses
 ----------------
 

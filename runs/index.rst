@@ -8,7 +8,9 @@ fast corner. Placement figures use the placer's parasitic estimate and ideal
 clocks. Area is the cell, tap and macro area in um2 (utilization times core
 area). A dash means the stage did not reach that figure. ``signoff.csv`` holds
 the figures of the last ``signoff run --record`` of each configuration (runs
-``final-1`` and ``eco-1``), written by that command.
+``final-1``, ``eco-1`` and ``grade-1``), written by that command. Rows from
+``grade-trial-1`` on are at the 1.25 GHz grade's 800 ps, but for the DRC
+draws on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +246,49 @@ the figures of the last ``signoff run --record`` of each configuration (runs
      - 0
      - 16,047 / 16,053
      - :doc:`release_4`
+   * - eco-drc-draws-1
+     - layout of ``eco-1``, scripts of ``391cad7``
+     - DRC alone on release 1.1, default draw and seeded draws; every draw
+       clean; ECO windows checked as listed in the record
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_drc_draws`
+   * - grade-trial-1
+     - ``5b105f5``, release 1.1's RTL
+     - grade to GDS; every class met at placement; trial sign-off +17.7 ps,
+       stopped at power (bench at 909 ps); a ``scan_en`` net of 36 pins
+     - +3.6 (placement), +17.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 15,816 / 16,333
+     - :doc:`grade_1250mhz`
+   * - grade-trial-2
+     - ``5b105f5`` with ``grades/1250mhz/trials/filter_and_l8.patch``
+     - restructured filter and L8 term to placement; 15.7% more cells; not
+       taken further
+     - +19.2 (placement)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_1250mhz`
+   * - grade-1
+     - ``e696c45``
+     - grade to GDS and views, sign-off with ``--record``: SIGNOFF PASS; own,
+       layout, SRAM clock and hand-off checks pass; power 48.85, 4.32 and
+       14.72 mW (estimates)
+     - +16.7 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 16,303
+     - :doc:`grade_1250mhz`
+

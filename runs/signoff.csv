@@ -16,6 +16,23 @@ tania_xeq,setup_slack_ns,0.037313
 tania_xeq,synth_cells,45300
 tania_xeq,timed_endpoints,51376
 tania_xeq,wire_length_um,375229
+tania_xeq_1250mhz,bench_idle_end_ns,2855
+tania_xeq_1250mhz,bench_idle_start_ns,128
+tania_xeq_1250mhz,bench_partial_end_ns,7570
+tania_xeq_1250mhz,bench_partial_start_ns,127
+tania_xeq_1250mhz,bench_wells_per_kcycle,957
+tania_xeq_1250mhz,cell_area_um2,8837.9
+tania_xeq_1250mhz,core_area_um2,29773.3
+tania_xeq_1250mhz,die_area_um2,31627.2
+tania_xeq_1250mhz,excepted_endpoints,0
+tania_xeq_1250mhz,exceptions,2
+tania_xeq_1250mhz,hold_slack_ns,0.006665
+tania_xeq_1250mhz,period_ns,0.8
+tania_xeq_1250mhz,power_mw,75.1058
+tania_xeq_1250mhz,setup_slack_ns,0.01672
+tania_xeq_1250mhz,synth_cells,46962
+tania_xeq_1250mhz,timed_endpoints,51392
+tania_xeq_1250mhz,wire_length_um,382642
 tania_xeq_sram_clock_gating,bench_idle_end_ns,2855
 tania_xeq_sram_clock_gating,bench_idle_start_ns,128
 tania_xeq_sram_clock_gating,bench_partial_end_ns,7570

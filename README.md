@@ -46,25 +46,42 @@ committed ones (run `release-4`, `runs/release_4.rst`, 1 hour 44 minutes).
 Release 1.1's figures below come from `eco-1` and equal those of
 `release-4`.
 
+**Release 2.0** is the 1.25 GHz grade: release 1.1's function at 800 ps in
+release 1.x's outline, pins and pin order, so that it takes release 1.1's
+place on the chip, built anew from synthesis with constraints of its own
+(`constraints/tania_xeq_1250mhz.*.sdc`) in `build/grade/1250mhz/`. Its
+sign-off configuration, `signoff/tania_xeq_1250mhz.toml`, includes the
+grade's locked limits and holds ports, pins, pin order and outline to release
+1.0's final DEF in a `[frozen]` table. Release 1.1's RTL met 800 ps unchanged,
+so `grades/1250mhz/` holds no applied patch; a restructured filter and L8
+term that were tried at placement stay there as a trial. The layout built at
+commit `e696c45` gave `SIGNOFF PASS` with every own check passing (run
+`grade-1`, `runs/grade_1250mhz.rst`), and its figures are those below.
+
+![Release 2.0 layout](doc/pictures/release_2.0.png)
+
+*Release 2.0, run `grade-1`, fill cells hidden, the same floorplan as release
+1.0. Drawn with `flow/picture.tcl` (`make grade-picture`).*
+
 ## Targets
 
-| Target | Limit | Release 1.0 | Release 1.1 | Runs |
-|---|---|---|---|---|
-| Clock | 909 ps; setup at SS, hold at SS and FF, 5% OCV | setup +37.3 ps (SS), hold +7.9 ps (FF), +27.4 ps (SS) | setup +37.3 ps, hold +8.1 ps (FF), +27.1 ps (SS) | sign-off, `release-2`, `eco-1`; paths through SRAMs are estimates |
-| Shift mode | 5 ns | setup +2,507.6 ps, hold +7.9 ps | setup +2,507.3 ps, hold +8.1 ps | sign-off |
-| Throughput | 940 wells per 1,000 cycles | 957 | 957 | bench `test=workload` in sign-off |
-| Size | about 50,000 placed cells | 51,265 placed, 45,300 synthesized | 51,286 placed, 45,308 in the ECO netlist | sign-off |
-| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | die 217.728 x 145.260 um (31,627 um2, the limits' goal), core 211.248 x 140.940 um, 51.95% | the same, held by `[frozen]` | layout check, sign-off goals and `[frozen]` |
-| Pin edges | inputs west, outputs east, clock and reset north | met | the same pins, held by `[frozen]` | layout check, sign-off `[frozen]` |
-| Signal layers | M1 to M7, a third of M7 reserved, M8 and M9 power | M2 to M7; 1,134 of 3,402 M7 tracks blocked and open in the abstract; no signal above M7 | the same | layout and abstract checks, sign-off routing |
-| SLVT share | under 32% of cells | 3.6% | 3.6% | own check |
-| Static IR drop | 3% per rail | 1.62% (estimate) | 1.53% (estimate) | sign-off |
-| Flops behind clock gates | at least 90% | 96.0% | 96.0%, and all eight SRAM macros gated | own check |
-| Idle power | at most 15% of full load (standard cells) | 7.7% (2.44 of 31.89 mW) | 7.3% (2.34 of 31.85 mW) | own check |
-| Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | own check |
-| Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | own check |
-| Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | own check |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw (66 windows) | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 (800 ps) | Runs |
+|---|---|---|---|---|---|
+| Clock | 909 ps, 800 ps for release 2.0; setup at SS, hold at SS and FF, 5% OCV | setup +37.3 ps (SS), hold +7.9 ps (FF), +27.4 ps (SS) | setup +37.3 ps, hold +8.1 ps (FF), +27.1 ps (SS) | setup +16.7 ps (SS), hold +6.7 ps (FF), +25.4 ps (SS); input delay 321.6 ps, output delay 410 ps | sign-off, `release-2`, `eco-1`, `grade-1`; paths through SRAMs are estimates |
+| Shift mode | 5 ns | setup +2,507.6 ps, hold +7.9 ps | setup +2,507.3 ps, hold +8.1 ps | setup +2,542.6 ps, hold +6.7 ps | sign-off |
+| Throughput | 940 wells per 1,000 cycles | 957 | 957 | 957 | bench `test=workload` in sign-off |
+| Size | about 50,000 placed cells | 51,265 placed, 45,300 synthesized | 51,286 placed, 45,308 in the ECO netlist | 53,704 placed, 46,962 synthesized | sign-off |
+| Outline | 3:2 at 52% starting utilization, fixed at RTL freeze | die 217.728 x 145.260 um (31,627 um2, the limits' goal), core 211.248 x 140.940 um, 51.95% | the same, held by `[frozen]` | the same, held by `[frozen]` and the layout check; starting utilization 52.45% (at most 58%) | layout check, sign-off goals and `[frozen]` |
+| Pin edges | inputs west, outputs east, clock and reset north | met | the same pins, held by `[frozen]` | the same pins, held by `[frozen]` and the layout check | layout check, sign-off `[frozen]` |
+| Signal layers | M1 to M7, a third of M7 reserved, M8 and M9 power | M2 to M7; 1,134 of 3,402 M7 tracks blocked and open in the abstract; no signal above M7 | the same | the same | layout and abstract checks, sign-off routing |
+| SLVT share | under 32% of cells | 3.6% | 3.6% | 6.0% | own check |
+| Static IR drop | 3% per rail | 1.62% (estimate) | 1.53% (estimate) | 1.48% (estimate, 2.85 and 4.55 mW a macro) | sign-off |
+| Flops behind clock gates | at least 90% | 96.0% | 96.0%, and all eight SRAM macros gated | 96.0%, and all eight SRAM macros gated | own check |
+| Idle power | at most 15% of full load (standard cells) | 7.7% (2.44 of 31.89 mW) | 7.3% (2.34 of 31.85 mW) | 7.8% (3.00 of 38.43 mW) | own check |
+| Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | 28.8% (11.07 of 38.43 mW) | own check |
+| Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | the same chains, shifted in simulation | own check |
+| Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | clean on the RTL and the grade's netlist | own check |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw (66 windows) | 0 violations in the default draw (66 windows) | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1` |
 
 Release 1.1's own targets (run `eco-1`; power per block at TT with the
 sign-off parasitics, `make eco-power-figures`):
@@ -87,42 +104,71 @@ plan's list: six of the eight gates hang on one tree net, whose buffer had to
 grow to carry their clock pins, and the hold cells restore the hold margin
 that this cost (the run record gives the figures).
 
+Release 2.0's own targets (run `grade-1`):
+
+| Grade target | Limit | Release 2.0 |
+|---|---|---|
+| Setup, `func`, SS, 5% OCV | at least 0 ps at 800 ps | +16.7 ps (L2 filter products) |
+| Hold, `func`, SS and FF | at least 0 ps | +25.4 ps (SS), +6.7 ps (FF) |
+| Shift | 5 ns, setup and hold met | +2,542.6 ps, +6.7 ps |
+| Throughput | at least 940 wells per 1,000 cycles, same bench | 957 |
+| Outline, pins, pin order | release 1.x's | held by `[frozen]`, the die area goal and `make grade-check-layout` |
+| Starting utilization | at most 58% | 52.45% |
+| SLVT share | under 32% of cells | 6.0% |
+| Flops behind clock gates | at least 90%, and the eight SRAM macros gated | 96.0%; every macro behind its own gate (`make grade-sram-clocks`) |
+| Idle / partial standard-cell power | at most 15% / 40% of full load | 7.8% / 28.8% |
+| Static IR drop | within 3% per rail | 1.48% (estimate) |
+| Layers | M1 to M7 with a third of M7 reserved, M8 and M9 power | the same as release 1.x |
+| Placed cells | reported beside release 1.0's 51,265 | 53,704 |
+| Hold cells | reported beside release 1.0's 3,292 | 3,582 |
+
 ## Power
 
 At TT with the sign-off parasitics and each bench run's activity on the final
 netlist (`make power-figures` for release 1.0, run `release-2`; `make
-eco-power-figures` for release 1.1, run `eco-1`), in mW for one block:
+eco-power-figures` for release 1.1, run `eco-1`; `make grade-power-figures`
+for release 2.0 at 1.25 GHz, run `grade-1`), in mW for one block:
 
 | Load | Release | Total (estimate) | SRAMs (estimate) | Standard cells | Clock | Internal | Switching | Leakage |
 |---|---|---|---|---|---|---|---|---|
 | Full, `test=workload` | 1.0 | 56.70 | 24.81 | 31.89 | 6.22 | 20.03 | 11.78 | 0.08 |
 | | 1.1 | 41.15 | 9.30 | 31.85 | 6.17 | 20.03 | 11.74 | 0.08 |
+| | 2.0, 800 ps | 48.85 | 10.43 | 38.43 | 7.96 | 24.42 | 13.90 | 0.10 |
 | Idle, `test=idle` | 1.0 | 27.15 | 24.71 | 2.44 | 1.32 | 1.49 | 0.85 | 0.11 |
 | | 1.1 | 3.62 | 1.28 | 2.34 | 1.22 | 1.47 | 0.76 | 0.11 |
+| | 2.0, 800 ps | 4.32 | 1.32 | 3.00 | 1.69 | 1.96 | 0.90 | 0.14 |
 | Partial, `test=partial` | 1.0 | 33.85 | 24.74 | 9.12 | 2.49 | 5.75 | 3.28 | 0.09 |
 | | 1.1 | 12.37 | 3.34 | 9.03 | 2.40 | 5.74 | 3.20 | 0.09 |
+| | 2.0, 800 ps | 14.72 | 3.66 | 11.07 | 3.17 | 7.14 | 3.82 | 0.11 |
 
 The chip's four blocks draw four times as much: 226.8, 108.6 and 135.4 mW
-in release 1.0, 164.6, 14.5 and 49.5 mW in release 1.1. Sign-off's own power
-figure (79.87 and 64.20 mW) adds the drop analysis's assumed 2.5 and 4 mW per
-macro to the SRAM models' power, so it counts the macros twice;
+in release 1.0, 164.6, 14.5 and 49.5 mW in release 1.1, and 195.4, 17.3 and
+58.9 mW in release 2.0. Sign-off's own power figure (79.87, 64.20 and
+75.11 mW) adds the drop analysis's assumed power per macro (2.5 and 4 mW,
+2.85 and 4.55 mW at 1.25 GHz) to the SRAM models' power, so it counts the
+macros twice;
 `doc/integration.rst` explains the SRAM figures.
 
 ## Hand-off views
 
-| View | Release 1.0 | Release 1.1 | Target |
-|---|---|---|---|
-| GDS | `build/views/tania_xeq.gds` | `build/eco/sram_clock_gating/views/tania_xeq.gds` | `make views`, `make eco-views` |
-| LEF abstract, reserved M7 tracks open | `views/tania_xeq.lef` (committed) | `views/release_1.1/tania_xeq.lef` (committed) | checked by `make check-abstract`, `make eco-handoff-checks` |
-| Liberty, SS and FF, mode `func` | `views/tania_xeq_ss.lib`, `_ff.lib` (committed) | `views/release_1.1/tania_xeq_ss.lib`, `_ff.lib` (committed) | checked by `make check-liberty`, `make eco-handoff-checks` |
-| Scan netlist | `build/views/tania_xeq.v` | `build/eco/sram_clock_gating/views/tania_xeq.v` | |
-| SPEF (one extraction serves every corner) | `build/views/tania_xeq.spef` | `build/eco/sram_clock_gating/views/tania_xeq.spef` | |
-| SDC, modes `func` and `shift` | `build/views/tania_xeq.func.sdc`, `.shift.sdc` | `build/eco/sram_clock_gating/views/` | |
-| Scan chain description | `build/views/tania_xeq.scan_chains.txt` | `build/eco/sram_clock_gating/views/` | |
+| View | Release 1.0 | Release 1.1 | Release 2.0 | Target |
+|---|---|---|---|---|
+| GDS | `build/views/tania_xeq.gds` | `build/eco/sram_clock_gating/views/tania_xeq.gds` | `build/grade/1250mhz/views/tania_xeq.gds` | `make views`, `make eco-views`, `make grade-views` |
+| LEF abstract, reserved M7 tracks open | `views/tania_xeq.lef` (committed) | `views/release_1.1/tania_xeq.lef` (committed) | `views/release_2.0/tania_xeq.lef` (committed) | checked by `make check-abstract`, `make eco-handoff-checks`, `make grade-handoff-checks` |
+| Liberty, SS and FF, mode `func` | `views/tania_xeq_ss.lib`, `_ff.lib` (committed) | `views/release_1.1/tania_xeq_ss.lib`, `_ff.lib` (committed) | `views/release_2.0/tania_xeq_ss.lib`, `_ff.lib` (committed, 800 ps) | checked by `make check-liberty`, `make eco-handoff-checks`, `make grade-handoff-checks` |
+| Scan netlist | `build/views/tania_xeq.v` | `build/eco/sram_clock_gating/views/tania_xeq.v` | `build/grade/1250mhz/views/tania_xeq.v` | |
+| SPEF (one extraction serves every corner) | `build/views/tania_xeq.spef` | `build/eco/sram_clock_gating/views/tania_xeq.spef` | `build/grade/1250mhz/views/tania_xeq.spef` | |
+| SDC, modes `func` and `shift` | `build/views/tania_xeq.func.sdc`, `.shift.sdc` | `build/eco/sram_clock_gating/views/` | `build/grade/1250mhz/views/` | |
+| Scan chain description | `build/views/tania_xeq.scan_chains.txt` | `build/eco/sram_clock_gating/views/` | `build/grade/1250mhz/views/` | |
 
 Each release's sign-off holds its committed LEF and Liberty models equal to
-the rebuilt ones (`[[rebuilt]]`); `make update-views` and `make
-eco-update-views` copy them after a change.
+the rebuilt ones (`[[rebuilt]]`); `make update-views`, `make
+eco-update-views` and `make grade-update-views` copy them after a change.
+Release 2.0's abstract has release 1.0's pins and size, and its Liberty
+models are timed at 800 ps. Its arcs start at the clock pin and hold about
+290 ps of clock insertion, so the chip must balance that pin as for release
+1.x: the port budgets count from the mean register clock arrival
+(`doc/integration.rst`).
 
 ## Building and testing
 
@@ -131,9 +177,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on release 1.0 and on the patched sources of release 1.1,
-the macro clock checks of release 1.1 in every bench run and on their broken
-copies, the SRAM clock comparison on its bad inputs, the flow through
+coverage, mutants) on release 1.0, on the patched sources of release 1.1 and
+on the grade's sources of release 2.0, side by side, the macro clock checks
+in every bench run of releases 1.1 and 2.0 and on their broken copies, the
+SRAM clock comparison, the grade's layout check, SRAM clock summary and
+abstract pin comparison on their bad inputs, the ECO window script on its
+bad inputs, the flow through
 placement with a gate on the placed stage (a constraint that matches nothing,
 an unconstrained endpoint, an illegal macro or a supply pin on no net stops
 it), the floorplan and scan check and that check on its bad case in
@@ -151,16 +200,25 @@ each with its bad cases). Then it builds release 1.1 from that database (`make
 eco-signoff`: the ECO netlist, the ECO layout and its views, `signoff run
 signoff/tania_xeq_sram_clock_gating.toml`, the equivalence proof of the
 patched RTL, ECO netlist and ECO layout, the SRAM clock comparison, the own
-checks, the power figures and the hand-off checks on the ECO layout). It fails
-if anything fails. `make signoff SIGNOFF_FLAGS=--release` is the release run,
+checks, the power figures and the hand-off checks on the ECO layout). Then it
+builds release 2.0 from its own synthesis (`make grade-signoff`: the grade's
+flow and views, `signoff run signoff/tania_xeq_1250mhz.toml`, the grade's
+layout check, SRAM clock summary, own checks, power figures and hand-off
+checks). It fails if anything fails. `make signoff SIGNOFF_FLAGS=--release` is the release run,
 in which nothing may be open. Single stages: `make synth`, `floorplan`,
 `place`, `place-gate`, `cts`, `grt`, `route`, `final`, `views`, `equiv`,
 `early`, `check-layout`, `clock-tree-report`, `picture-final`; for release
 1.1 `make eco-sources`, `eco-synth`, `eco-route`, `eco-final`, `eco-views`,
 `eco-equiv`, `sram-clock-reports`, `eco-gate-sizes` (the size table's
-trials), `eco-bench-checks`, `eco-assertion-cases`; seeded DRC draws and the
-share of the die they checked: `make -j 2 drc-draws DRC_SEEDS="..."`, `make
-drc-coverage`. A stage runs again when the content of its inputs changes.
+trials), `eco-bench-checks`, `eco-assertion-cases`; for release 2.0 `make
+grade-sources`, `grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`,
+`grade-grt`, `grade-route`, `grade-final`, `grade-views`, `grade-equiv`,
+`grade-slack SLACK_STAGE=3_place` (worst slack by class),
+`grade-check-layout`, `grade-sram-clocks`, `grade-clock-tree-report`,
+`grade-bench-checks`, `grade-picture`; seeded DRC draws and the share of the
+die they checked: `make -j 2 drc-draws DRC_SEEDS="..."`, `make
+drc-coverage`, and on release 1.1 `make -j 2 eco-drc-draws`, `make
+eco-drc-coverage`. A stage runs again when the content of its inputs changes.
 `build/` may be a link to a cache folder; a clean checkout builds it from
 scratch.
 
@@ -187,7 +245,8 @@ and KLayout merges the GDS.
 The RTL is frozen at commit `0888f00` (see `runs/rtl_freeze.rst`), and the
 outline with it. The outline is set as numbers in the flow, and the limits
 hold the die area as a goal. Release 1.1 changes the frozen sources only by
-its patches in `eco/sram_clock_gating/`.
+its patches in `eco/sram_clock_gating/`, and release 2.0 uses release 1.1's
+sources as they are.
 
 Closed: specification, reference model, RTL of both lanes with all eight
 macros, testbench (12 runs, unknown-command packets cut by wells among them),
@@ -199,7 +258,11 @@ power figures, and records of the worst paths (`runs/worst_paths.rst`) and
 the clock tree (`runs/clock_tree.rst`). Release 1.1: the RTL patch, the test
 patch with its broken cases, the ECO stage, its sign-off (`SIGNOFF PASS`), the
 own and hand-off checks on its layout, every macro's clock within 3 ps, the
-three power targets, and its views.
+three power targets, and its views. Release 2.0: constraints, configuration
+and flow of the grade, the trials at placement, the clock hooks that keep
+each SRAM's own gate, the grade's layout check (release 1.0's outline and
+pins, at most 58%), its sign-off (`SIGNOFF PASS`), the own and hand-off
+checks on its layout, the three power figures at 1.25 GHz, and its views.
 
 Open or not done:
 
@@ -213,8 +276,8 @@ Open or not done:
   layout and together checked 249 windows (75.5%, read from each run's window
   clips by `make drc-coverage`); 81 were never drawn, 41 of them at least
   half under an SRAM macro and most of the rest on the die's edge rows and
-  columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that. The
-  release 1.1 layout was checked in the default draw only.
+  columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that.
+  Release 2.0's layout was checked in sign-off's default draw only.
 - OpenROAD's global router does not use the open strips of the abstract over
   reserved M7 tracks; a chip routed with it needs route guides there
   (`runs/abstract_lef.rst`).
@@ -229,3 +292,12 @@ Open or not done:
   (`runs/eco_sram_clock_gating.rst`).
 - Flat timing across a hierarchy does not apply, since the block is hardened
   flat and the sign-off command times it whole.
+- Release 2.0 keeps +6.7 ps of hold at FF; flat chip timing may take 4 to 6
+  ps of that. Its Liberty arcs, counted from the clock pin, exceed the output
+  budget by up to 86 ps, so the chip must balance the block's clock pin by
+  its insertion (about 290 ps at SS); counted from the mean register clock
+  arrival, as the constraints do, every port is within budget.
+- The restructured filter and L8 term of release 2.0's placement trial
+  (`grades/1250mhz/trials/`) were not taken past placement.
+- Release 2.0's bench runs clock at the locked design description's 909 ps,
+  but the power runs, which use 800 ps; timing at 800 ps is sign-off's.
