@@ -7,8 +7,9 @@ buffers, filters each dye channel over the seven-well hexagonal neighbourhood
 with 14 adaptive taps, calls a base, and sends the base and both corrected
 channels out on its own AXI4-Stream output. A sign-error LMS loop adapts one
 coefficient set for each of 64 subtiles. The block is hardened flat on ASAP7
-at 909 ps (1.1 GHz) with clock gating, operand isolation and full scan: eight
-SRAM macros and about 50,000 placed cells.
+at 909 ps (1.1 GHz, releases 1.0 and 1.1) and at 800 ps (1.25 GHz, release
+2.0) with clock gating, operand isolation and full scan: eight SRAM macros
+and about 50,000 placed cells.
 
 ![Routed layout](doc/pictures/final.png)
 
