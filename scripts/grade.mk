@@ -127,3 +127,16 @@ grade-cases:
 	    && grep -q "^FAIL lef pins: 1 differences .*clk " $(BUILD)/checks/cases/grade/lef_pins.txt \
 	    || { echo "grade-cases: the pin comparison passed a moved pin"; exit 1; }
 	@echo "grade-cases: both checks failed on their bad inputs"
+
+# seeded DRC draws on the grade's layout, each alone in its own folder, and the windows they checked
+GRADE_DRC_SEEDS ?= 2 3
+GRADE_DRC_DRAW_DIRS := $(foreach seed,$(GRADE_DRC_SEEDS),build/signoff/grade_drc_$(seed))
+.PHONY: grade-drc-draws grade-drc-coverage
+grade-drc-draws: $(addsuffix /report.json,$(GRADE_DRC_DRAW_DIRS))
+
+build/signoff/grade_drc_%/report.json: $(GRADE_RESULTS)/6_final.gds
+	$(call drc_draw,$(GRADE_CONFIG),$*,$(@D))
+
+grade-drc-coverage: grade-drc-draws
+	$(DRC_WINDOWS) --def $(GRADE_RESULTS)/6_final.def $(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
+	    $(GRADE_SIGNOFF_RUN) $(GRADE_DRC_DRAW_DIRS)
