@@ -248,8 +248,8 @@ draws on release 1.1.
      - :doc:`release_4`
    * - eco-drc-draws-1
      - layout of ``eco-1``, scripts of ``391cad7``
-     - DRC alone on release 1.1, default draw and seeded draws; every draw
-       clean; ECO windows checked as listed in the record
+     - DRC alone on release 1.1, default draw and eight seeded draws; every
+       draw clean; all 24 windows that hold an ECO change checked
      - -
      - -
      - -

@@ -32,7 +32,7 @@ drc-coverage: drc-draws
 # its draws. The ECO's make include comes later, so its results folder is spelled out here.
 ECO_DRC_CONFIG ?= signoff/tania_xeq_sram_clock_gating.toml
 ECO_DRC_RESULTS := $(BUILD)/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes$(LANES)
-ECO_DRC_SEEDS ?= 2 20 21 22 23 24
+ECO_DRC_SEEDS ?= 2 20 21 22 23 24 3 19
 ECO_DRC_DRAW_DIRS := $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_$(seed))
 ECO_CELL_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(DRC_MACRO_LEFS)
 ECO_WINDOWS = python3 scripts/eco_windows.py

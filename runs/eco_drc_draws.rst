@@ -1,0 +1,306 @@
+DRC draws over the SRAM clock gating ECO
+========================================
+
+Release 1.1 changes release 1.0's routed layout only in a few places: the
+eight SRAM clock gates beside the macros' clock pins, the 21 hold cells, the
+17 logic cells moved aside and the resized tree buffer. Sign-off's DRC checks
+66 of the die's 330 windows a run, and release 1.1 had only been checked in
+the default draw of its own sign-off run (``build/signoff/sram_clock_gating``),
+so most of the changed windows had never been drawn. Run ``eco-drc-draws-1``
+added eight seeded draws on the release 1.1 layout and counted which of the
+changed windows they checked; together with the default draw they checked
+all 24. Windows are given as (column, row) from the
+south-west corner of the 22 x 15 grid of 9.897 x 9.684 um.
+
+The ECO windows
+---------------
+
+``scripts/eco_windows.py`` compares the components of release 1.0's and
+release 1.1's final DEFs. A cell is added, removed, resized (another master
+under the same name) or moved (another place or orientation), and its box is
+its size in the kit's LEF at its place. A moved or resized cell counts with
+its old and its new box. Every window that a box overlaps by some area is an
+ECO window. A box that only abuts a window edge stays out. The ECO takes the
+fill out and fills again, so fill is listed apart: 78 fill cells were added, 90
+removed and 26 replaced. They lie in the same windows as the logic changes
+but for (5, 6), (6, 6) and (20, 5), which hold changed fill only, and these
+three are kept in the list because their layout changed too.
+
+.. code-block:: text
+
+   changes: 29 added, 8 removed, 1 resized, 17 moved, 78 fill added, 90 fill removed, 26 fill replaced
+   ECO windows: 24, 21 with logic cells and 3 with fill only
+     (0, 4) (0, 10) (1, 4) (1, 10) (3, 4) (3, 8) (3, 10) (4, 5) (4, 6) (4, 8) (4, 9) (4, 10) (5, 6) (5, 8) (6, 4) (6, 6) (6, 10) (12, 4) (12, 5) (12, 9) (12, 10) (17, 4) (19, 5) (20, 5)
+
+The counts agree with sign-off's ``[frozen]`` figures of the ECO (29 added,
+8 removed, 1 resized, 17 moved), and the 17 moved cells are exactly the
+names in its exception. The script fails while any ECO window is unchecked,
+and also on a draw with violations or one it cannot read, two DEFs with
+different dies, a master without a LEF size, a component it cannot parse, or
+two DEFs with no change at all. ``make eco-windows-cases`` runs it on a
+made-up 30 x 20 um die: the good draws check all five of its ECO windows, and
+each of the eleven bad inputs fails with its expected line, for example
+``FAIL 2 ECO windows never checked: (0, 1) (1, 1)`` when only the south row
+was drawn.
+
+Draws
+-----
+
+Each draw ran alone in its own folder, with the recipe of ``make
+eco-drc-draws``::
+
+   signoff run signoff/tania_xeq_sram_clock_gating.toml --only drc --seed N -j 3 --out build/signoff/eco_drc_N
+
+The first six seeds ran under one ``make -j 2 -o
+build/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes2/6_final.gds
+eco-drc-draws ECO_DRC_SEEDS="2 20 21 22 23 24 25 34 35 36 37 38"
+DRC_THREADS=3``, two side by side, and the make was stopped once seeds 23 and
+24 had finished, 84 minutes after it started and before any later seed began.
+The ``-o`` keeps make from remaking the ECO layout. When the draws began,
+the build folder's content hash of ``flow/scan_stitch.tcl`` did not match
+the checkout, and make would have rerun the flow from placement before
+drawing. Both final DEFs and the ECO's GDS were written before the draws
+began and did not change during them.
+Two ECO windows were still unchecked after them. A draw writes its 66
+window clips in its first two minutes, before the deck runs, so we started
+draws of seeds 3 to 19 one by one, read where their clips lay and stopped
+them. Seeds 3, 4, 5 and 18 held (4, 10), and seed 19 held (3, 8). Those
+stopped draws count for nothing below. Seeds 3 and 19 then ran whole, side
+by side, under ``make -j 2 -o ... eco-drc-draws ECO_DRC_SEEDS="3 19"
+DRC_THREADS=3``. The maps and tables below come from ``make -o`` with the
+same file and ``eco-drc-coverage``, whose seeds default to the eight that
+ran.
+
+One draw took 1,485 to 1,880 s of DRC at ``-j 3``, about 25 minutes for the
+first pair and 27 to 30 for the others, with another sign-off run on the
+machine. Seed 2 is the only one that release 1.0 also drew. On release 1.1 it
+added 40 windows to the default draw, 106 together, which are the same counts
+as on release 1.0, and every one of its windows is among those that release
+1.0's 27 draws checked. Its stock markers were 31,398 against 31,365. So a
+seed appears to draw the same windows on both layouts, but this was not
+proven: the release 1.0 draw folders (``build/signoff/drc_N``) were gone, and
+no release 1.0 draw was repeated. Each ECO window had been drawn two to nine or
+more times in release 1.0's 27 draws, but *DRC draws over the final layout*
+gives only their map and not which seed drew which window, so its seeds
+promised no more than new ones. The other five seeds are 20 to 24, which
+release 1.0 never ran. Seeds 20, 23 and 24 drew eight windows that none of
+release 1.0's draws had checked.
+
+No draw found a violation. Every draw ran 258 rules and passed all three
+items, and each ``drc/violations.txt`` holds exactly as many marker lines as
+the stock-marker figure, all in the same 13 stock rules, for example
+``V4.M5.AUX.2`` (8,455 markers in seed 24) and ``LIG.S.4-5`` (4,199).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC time (s)
+     - Violations
+     - Markers in stock rules (not judged)
+     - ECO windows checked
+     - New ECO windows
+     - ECO windows so far
+   * - default (sign-off run)
+     - 1,102 (whole run)
+     - 0
+     - 31,306
+     - 8
+     - (1, 10), (3, 10), (5, 6), (12, 4), (12, 5), (12, 9), (19, 5), (20, 5)
+     - 8
+   * - ``--seed 2``
+     - 1,485
+     - 0
+     - 31,398
+     - 6
+     - (1, 4), (6, 4), (6, 10), (17, 4)
+     - 12
+   * - ``--seed 20``
+     - 1,495
+     - 0
+     - 31,521
+     - 7
+     - (4, 8), (4, 9), (6, 6), (12, 10)
+     - 16
+   * - ``--seed 21``
+     - 1,827
+     - 0
+     - 32,335
+     - 8
+     - (3, 4), (4, 6), (5, 8)
+     - 19
+   * - ``--seed 22``
+     - 1,782
+     - 0
+     - 30,670
+     - 7
+     - (0, 4), (4, 5)
+     - 21
+   * - ``--seed 23``
+     - 1,648
+     - 0
+     - 31,909
+     - 12
+     - none
+     - 21
+   * - ``--seed 24``
+     - 1,711
+     - 0
+     - 29,996
+     - 9
+     - (0, 10)
+     - 22
+   * - ``--seed 3``
+     - 1,740
+     - 0
+     - 29,845
+     - 7
+     - (4, 10)
+     - 23
+   * - ``--seed 19``
+     - 1,880
+     - 0
+     - 32,329
+     - 10
+     - (3, 8)
+     - 24
+
+Coverage
+--------
+
+.. list-table:: ECO windows and the draws that checked them
+   :header-rows: 1
+
+   * - Window
+     - Change
+     - Checked by
+   * - (0, 4)
+     - lane 0 line buffer 0 gate, ``sram_clock_buffer_5``
+     - seed 22
+   * - (0, 10)
+     - lane 1 line buffer 0 gate, ``sram_clock_buffer_1``
+     - seeds 24, 3, 19
+   * - (1, 4)
+     - east end of ``sram_clock_buffer_5``
+     - seeds 2, 20, 22
+   * - (1, 10)
+     - east end of the lane 1 line buffer 0 gate
+     - default
+   * - (3, 4)
+     - lane 0 line buffer 1 gate, ``sram_clock_buffer_6``
+     - seeds 21, 24, 3
+   * - (3, 8)
+     - ``hold6603``
+     - seed 19
+   * - (3, 10)
+     - lane 1 line buffer 1 gate, ``sram_clock_buffer_2``, five moved cells
+     - default
+   * - (4, 5)
+     - two hold cells
+     - seeds 22, 23, 24, 19
+   * - (4, 6)
+     - ``clkbuf_leaf_15_clk`` resized, ``_059258_`` moved, ``hold6614``
+     - seeds 21, 23, 19
+   * - (4, 8)
+     - seven hold cells
+     - seeds 20, 24
+   * - (4, 9)
+     - four hold cells
+     - seeds 20, 21, 23, 24, 3, 19
+   * - (4, 10)
+     - ``hold6608``, ``hold6610``, ``hold6611``
+     - seed 3
+   * - (5, 6)
+     - fill only
+     - default
+   * - (5, 8)
+     - ``hold6607``
+     - seeds 21, 22, 23, 19
+   * - (6, 4)
+     - lane 0 line buffer 2 gate, ``sram_clock_buffer_7``, seven moved cells
+     - seed 2
+   * - (6, 6)
+     - fill only
+     - seeds 20, 23
+   * - (6, 10)
+     - lane 1 line buffer 2 gate, ``sram_clock_buffer_3``
+     - seeds 2, 23
+   * - (12, 4)
+     - ``_066065_`` moved
+     - default, seeds 2, 20, 21, 23, 24, 19
+   * - (12, 5)
+     - lane 0 coefficient store gate, ``sram_clock_buffer_4``, four moved cells
+     - default, seeds 2, 22, 23, 24, 19
+   * - (12, 9)
+     - lane 1 coefficient store gate, ``sram_clock_buffer_0``
+     - default, seeds 23, 24, 3
+   * - (12, 10)
+     - north end of the lane 1 coefficient store gate
+     - seeds 20, 21, 22, 3, 19
+   * - (17, 4)
+     - ``hold6621``
+     - seeds 2, 21, 22, 23, 24, 3
+   * - (19, 5)
+     - ``hold6622``
+     - default, seeds 20, 21, 23
+   * - (20, 5)
+     - fill only
+     - default, seeds 23, 19
+
+``make eco-drc-coverage`` prints the whole die first (``scripts/drc_windows.py``)
+and then the ECO windows, and passes:
+
+.. code-block:: text
+
+   map, north row first (digit: draws that checked the window, 9 for nine or more; unchecked: m at least half under a macro, . otherwise):
+     .m14m141...14mmm......
+     .1m1mm2m1..171mm1.....
+     .mm3m1.m.4366mmm.1222.
+     .mm2mm3m143561m1323621
+     31m1112m3513511m124121
+     12366423235143.23524.1
+     ...12437335566733142..
+     1.....1222.313655243..
+     1..131224422443563442.
+     ..21445341456323243431
+     1313221133457mmm165444
+     11m2mm1m13476m1m344323
+     1mm6mm1m.45651mm22223.
+     .mm2mm.m...25mm11.1...
+   covered 207 of 330 windows (62.7%) in 9 draws, at least; 0 clips left unplaced
+   macros: 8 placed; 76 windows at least half under one, 20 of them checked; 56 of the 123 unchecked windows are at least half under one
+
+   map, north row first (ECO window: draws that checked it, 9 for nine or more, E unchecked; other windows: .)
+     ......................
+     ......................
+     ......................
+     ......................
+     31.11.2.....5.........
+     ....6.......4.........
+     ...124................
+     ......................
+     ....312...............
+     ....4.......6......43.
+     13.3..1.....7....6....
+     ......................
+     ......................
+     ......................
+     ......................
+   checked 24 of 24 ECO windows in 9 draws, at least
+
+What was not checked
+--------------------
+
+* Every ECO window was checked at least once, (3, 8) and (4, 10) only once,
+  by seeds 19 and 3.
+* Wiring is not part of the ECO windows. With ``--wiring`` the script also
+  compares the nets: 135 nets are new or rerouted (sign-off's
+  ``nets_rerouted``), and their wire paths touch 98 windows, 76 of them
+  outside the ECO windows. The draws checked 80 of the 98, 58 of the 76
+  outside. A path counts by the box around its points, so this is an upper
+  estimate of the windows that changed wiring touches.
+* Whole-die coverage is not required here: the nine draws checked 207 of the
+  330 windows, and 56 of the 123 unchecked windows lie at least half under a
+  macro.
+* The stock markers are not judged by sign-off and were not compared window
+  by window with release 1.0's.
