@@ -314,7 +314,10 @@ What failed or went unchecked
 
 * ``grade-trial-2`` was not taken past placement, so its slack after the
   tree and its power are not known.
-* DRC ran on sign-off's default draw only (66 of 330 windows).
+* DRC ran on sign-off's default draw and on seeded draws 2 to 5 (``make
+  grade-drc-draws``, run ``grade-drc-draws-1``), all clean. Together they
+  checked 167 of the 330 windows (50.6%, ``make grade-drc-coverage``); of the
+  163 never drawn, 65 lie at least half under a macro.
 * Hold at FF is +6.7 ps. The sign-off command's notes on closing report hold
   inside an ASAP7 block 4 to 6 ps worse in flat chip timing, which would
   leave 1 to 3 ps.

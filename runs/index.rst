@@ -291,4 +291,14 @@ draws on release 1.1.
      - 0
      - 16,303
      - :doc:`grade_1250mhz`
-
+   * - grade-drc-draws-1
+     - layout of ``grade-1``
+     - DRC alone on release 2.0, default draw and seeds 2 to 5; every draw
+       clean; 167 of 330 windows checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`grade_1250mhz`

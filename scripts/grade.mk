@@ -129,7 +129,7 @@ grade-cases:
 	@echo "grade-cases: both checks failed on their bad inputs"
 
 # seeded DRC draws on the grade's layout, each alone in its own folder, and the windows they checked
-GRADE_DRC_SEEDS ?= 2 3
+GRADE_DRC_SEEDS ?= 2 3 4 5
 GRADE_DRC_DRAW_DIRS := $(foreach seed,$(GRADE_DRC_SEEDS),build/signoff/grade_drc_$(seed))
 .PHONY: grade-drc-draws grade-drc-coverage
 grade-drc-draws: $(addsuffix /report.json,$(GRADE_DRC_DRAW_DIRS))
