@@ -82,7 +82,7 @@ commit `e696c45` gave `SIGNOFF PASS` with every own check passing (run
 | Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | 28.8% (11.07 of 38.43 mW) | own check |
 | Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | the same chains, shifted in simulation | own check |
 | Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | clean on the RTL and the grade's netlist | own check |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 8 seeded draws; all 24 windows that hold an ECO change checked, 207 of 330 in all | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` (`runs/eco_drc_draws.rst`), `grade-1` |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 8 seeded draws; all 24 windows that hold an ECO change checked, 207 of 330 in all | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` (`runs/eco_drc_draws.rst`), `grade-1`, `grade-drc-draws-1` |
 
 Release 1.1's own targets (run `eco-1`; power per block at TT with the
 sign-off parasitics, `make eco-power-figures`):
