@@ -302,3 +302,17 @@ draws on release 1.1.
      - 0
      - -
      - :doc:`grade_1250mhz`
+   * - release-5
+     - ``89aa6d5``, clean clone, fast-forwarded to ``7aef2ec`` during release
+       1.1's sign-off
+     - make signoff with ``--release``: SIGNOFF PASS for releases 1.0, 1.1
+       and 2.0, nothing open, every own and hand-off check passes, views of
+       all three equal the committed ones, figures as in ``release-4`` and
+       ``grade-1``
+     - +37.3 / +37.3 / +16.7 (sign-off)
+     - 0
+     - +7.9 / +8.1 / +6.7 (sign-off)
+     - 0
+     - 0
+     - 16,047 / 16,053 / 16,303
+     - :doc:`release_5`

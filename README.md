@@ -57,7 +57,15 @@ grade's locked limits and holds ports, pins, pin order and outline to release
 so `grades/1250mhz/` holds no applied patch; a restructured filter and L8
 term that were tried at placement stay there as a trial. The layout built at
 commit `e696c45` gave `SIGNOFF PASS` with every own check passing (run
-`grade-1`, `runs/grade_1250mhz.rst`), and its figures are those below.
+`grade-1`, `runs/grade_1250mhz.rst`), and its figures are those below. The
+release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an
+empty home folder, rebuilt releases 1.0, 1.1 and 2.0, and all three gave
+`SIGNOFF PASS` with `--release` and nothing open, with every own and hand-off
+check passing and the views of all three equal to the committed ones (run
+`release-5`, `runs/release_5.rst`, 3 hours 18 minutes). Its clone was made at
+`89aa6d5` and fast-forwarded to `7aef2ec` during release 1.1's sign-off, to
+give the grade's record check the figures that `grade-1` had recorded; the
+run record lists what those commits changed.
 
 ![Release 2.0 layout](doc/pictures/release_2.0.png)
 
