@@ -27,8 +27,9 @@ but for ``runs/signoff.csv``, whose release 1.0 and 1.1 rows stayed as they
 were. Release 1.0's part therefore ran at ``89aa6d5``, and the grade's part
 at ``7aef2ec``.
 
-The lines below are from the log of the grade's part; release 1.0's and
-1.1's gave the same lines as in run ``release-4``.
+The lines below are from the log of the grade's part. Release 1.0's and
+1.1's parts gave the same verdicts and figures as run ``release-4``, and
+their record checks passed against the same rows.
 
 .. code-block:: text
 
