@@ -165,3 +165,6 @@ include tools/eco.mk
 
 # release 2.0: the 1.25 GHz grade
 include scripts/grade.mk
+
+# release 2.1: the grade's low-power variant
+include scripts/low_power.mk

@@ -3,13 +3,18 @@
 # patches and then the grade's own. The grade's stages are release 1.x's targets, run by a make of
 # their own over the grade's build folder, sources, constraints and flow settings.
 
+# A variant of the grade (release 2.1) runs these targets with GRADE, GRADE_RELEASE and
+# GRADE_DRC_NAME of its own on make's command line; the clock, constraints and limits stay the grade's.
 GRADE := 1250mhz
+GRADE_CLOCK := 1250mhz
+GRADE_RELEASE := 2.0
+GRADE_DRC_NAME := grade_drc
 GRADE_DIR := build/grade/$(GRADE)
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(GRADE)/*.patch))
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_CONFIG := signoff/tania_xeq_$(GRADE).toml
-GRADE_SDC := constraints/tania_xeq_$(GRADE).func.sdc
-GRADE_SHIFT_SDC := constraints/tania_xeq_$(GRADE).shift.sdc
+GRADE_SDC := constraints/tania_xeq_$(GRADE_CLOCK).func.sdc
+GRADE_SHIFT_SDC := constraints/tania_xeq_$(GRADE_CLOCK).shift.sdc
 GRADE_FLOW_CONFIG := flow/grade_$(GRADE).mk
 GRADE_RESULTS := $(GRADE_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) FLOW_SDC=$(GRADE_SDC) \
@@ -31,7 +36,7 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
 
 grade-picture: $(GRADE_DESIGN)
-	$(GRADE_MAKE) picture-final PICTURE_FINAL_PNG=doc/pictures/release_2.0.png
+	$(GRADE_MAKE) picture-final PICTURE_FINAL_PNG=doc/pictures/release_$(GRADE_RELEASE).png
 
 # layout check: release 1.0's outline, pins and pin order, and a starting utilization of at most 58%
 GRADE_REFERENCE_DEF := $(FLOW_RESULTS)/6_final.def
@@ -70,7 +75,7 @@ GRADE_OWN_CHECKS = CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v CHECK_DEF=$(GRADE_RE
     POWER_SPEF=$(GRADE_SIGNOFF_RUN)/parasitics/TT.spef POWER_SDC=$(GRADE_SDC) POWER_PERIOD_NS=0.8
 GRADE_POWER_FIGURES = DESIGN_JSON=$(GRADE_DESIGN) POWER_FIGURES_NETLIST=$(GRADE_RESULTS)/6_final.v \
     POWER_FIGURES_DEF=$(GRADE_RESULTS)/6_final.def POWER_FIGURES_SPEF=$(GRADE_SIGNOFF_RUN)/parasitics/TT.spef \
-    POWER_FIGURES_SDC=$(GRADE_SDC) POWER_FIGURES_LIMITS=signoff/tania_xeq_$(GRADE).limits.toml \
+    POWER_FIGURES_SDC=$(GRADE_SDC) POWER_FIGURES_LIMITS=signoff/tania_xeq_$(GRADE_CLOCK).limits.toml \
     POWER_FIGURES_ACTIVITY=$(GRADE_DIR)/checks/stdcell_power POWER_FIGURES_DIR=$(GRADE_DIR)/checks/power
 GRADE_HANDOFF = VIEWS_DIR=$(GRADE_VIEWS_DIR) FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v \
     SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) HANDOFF_DIR=$(GRADE_DIR)/handoff ABSTRACT_CASES_DIR=$(GRADE_DIR)/checks/check_abstract \
@@ -101,10 +106,11 @@ grade-handoff-checks:
 	python3 scripts/lef_pins.py --reference views/tania_xeq.lef --lef $(GRADE_VIEWS_DIR)/tania_xeq.lef || status=1; \
 	exit $$status
 
-# The committed release 2.0 views are copies of the built ones; the grade's sign-off holds the two equal.
+# The committed views are copies of the built ones; the grade's sign-off holds the two equal.
 grade-update-views:
-	@mkdir -p views/release_2.0
-	cp $(GRADE_VIEWS_DIR)/tania_xeq.lef $(GRADE_VIEWS_DIR)/tania_xeq_ss.lib $(GRADE_VIEWS_DIR)/tania_xeq_ff.lib views/release_2.0/
+	@mkdir -p views/release_$(GRADE_RELEASE)
+	cp $(GRADE_VIEWS_DIR)/tania_xeq.lef $(GRADE_VIEWS_DIR)/tania_xeq_ss.lib $(GRADE_VIEWS_DIR)/tania_xeq_ff.lib \
+	    views/release_$(GRADE_RELEASE)/
 
 include tools/grade.mk
 
@@ -130,11 +136,11 @@ grade-cases:
 
 # seeded DRC draws on the grade's layout, each alone in its own folder, and the windows they checked
 GRADE_DRC_SEEDS ?= 2 3 4 5
-GRADE_DRC_DRAW_DIRS := $(foreach seed,$(GRADE_DRC_SEEDS),build/signoff/grade_drc_$(seed))
+GRADE_DRC_DRAW_DIRS := $(foreach seed,$(GRADE_DRC_SEEDS),build/signoff/$(GRADE_DRC_NAME)_$(seed))
 .PHONY: grade-drc-draws grade-drc-coverage
 grade-drc-draws: $(addsuffix /report.json,$(GRADE_DRC_DRAW_DIRS))
 
-build/signoff/grade_drc_%/report.json: $(GRADE_RESULTS)/6_final.gds
+build/signoff/$(GRADE_DRC_NAME)_%/report.json: $(GRADE_RESULTS)/6_final.gds
 	$(call drc_draw,$(GRADE_CONFIG),$*,$(@D))
 
 grade-drc-coverage: grade-drc-draws

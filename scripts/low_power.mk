@@ -1,0 +1,15 @@
+# Release 2.1: the 1.25 GHz grade's low-power variant
+# Release 2.0's targets over the variant's folder, sources and flow settings: the frozen sources
+# with release 1.1's patches and the variant's own under grades/1250mhz_low_power, the grade's
+# clock, constraints and locked limits, and sign-off by signoff/tania_xeq_1250mhz_low_power.toml.
+# make lp-place runs make grade-place for the variant, and so on for every grade-* target.
+
+LP := 1250mhz_low_power
+LP_DIR := build/grade/$(LP)
+LP_RESULTS := $(LP_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
+LP_DRC_SEEDS ?= 2 3 4 5
+LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_NAME=lp_drc \
+    GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)"
+
+lp-%:
+	$(LP_MAKE) grade-$*
