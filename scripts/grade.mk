@@ -112,6 +112,21 @@ grade-update-views:
 	cp $(GRADE_VIEWS_DIR)/tania_xeq.lef $(GRADE_VIEWS_DIR)/tania_xeq_ss.lib $(GRADE_VIEWS_DIR)/tania_xeq_ff.lib \
 	    views/release_$(GRADE_RELEASE)/
 
+# release 2.0's views rebuilt from its sources and compared with the committed ones, for the release
+# run, which signs off release 2.1 in its place
+.PHONY: grade-views-check
+grade-views-check: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory grade-views
+	@status=0; \
+	for view in tania_xeq.lef tania_xeq_ss.lib tania_xeq_ff.lib; do \
+	    if cmp -s $(GRADE_VIEWS_DIR)/$$view views/release_$(GRADE_RELEASE)/$$view; then \
+	        echo "PASS views: $$view rebuilt equal to views/release_$(GRADE_RELEASE)/$$view"; \
+	    else \
+	        echo "FAIL views: $$view rebuilt differs from views/release_$(GRADE_RELEASE)/$$view"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 include tools/grade.mk
 
 # bad cases of the grade's SRAM clock summary and abstract pin comparison
