@@ -117,15 +117,7 @@ grade-update-views:
 .PHONY: grade-views-check
 grade-views-check: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-views
-	@status=0; \
-	for view in tania_xeq.lef tania_xeq_ss.lib tania_xeq_ff.lib; do \
-	    if cmp -s $(GRADE_VIEWS_DIR)/$$view views/release_$(GRADE_RELEASE)/$$view; then \
-	        echo "PASS views: $$view rebuilt equal to views/release_$(GRADE_RELEASE)/$$view"; \
-	    else \
-	        echo "FAIL views: $$view rebuilt differs from views/release_$(GRADE_RELEASE)/$$view"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+	python3 scripts/views_equal.py --built $(GRADE_VIEWS_DIR) --committed views/release_$(GRADE_RELEASE)
 
 include tools/grade.mk
 
@@ -147,7 +139,12 @@ grade-cases:
 	status=$$?; cat $(BUILD)/checks/cases/grade/lef_pins.txt; test $$status -eq 1 \
 	    && grep -q "^FAIL lef pins: 1 differences .*clk " $(BUILD)/checks/cases/grade/lef_pins.txt \
 	    || { echo "grade-cases: the pin comparison passed a moved pin"; exit 1; }
-	@echo "grade-cases: both checks failed on their bad inputs"
+	@python3 scripts/views_equal.py --built views/release_1.1 --committed views/release_2.0 \
+	    > $(BUILD)/checks/cases/grade/views_equal.txt; \
+	status=$$?; cat $(BUILD)/checks/cases/grade/views_equal.txt; test $$status -eq 1 \
+	    && grep -q "^FAIL views: views/release_1.1/tania_xeq_ss.lib differs" $(BUILD)/checks/cases/grade/views_equal.txt \
+	    || { echo "grade-cases: the view comparison passed release 1.1's views as release 2.0's"; exit 1; }
+	@echo "grade-cases: all three checks failed on their bad inputs"
 
 # seeded DRC draws on the grade's layout, each alone in its own folder, and the windows they checked
 GRADE_DRC_SEEDS ?= 2 3 4 5
