@@ -69,6 +69,18 @@ run record lists what those commits changed.
 
 ![Release 2.0 layout](doc/pictures/release_2.0.png)
 
+**Release 2.1** will be the 1.25 GHz grade with its power and hold cells cut
+and spare cells added, under the same clock, constraints, locked limits,
+outline and pins as release 2.0. It is not built yet. Its make targets are
+release 2.0's with the prefix `lp-` (`make lp-place`, `make lp-signoff`),
+over `build/grade/1250mhz_low_power/`, with sources patched from
+`grades/1250mhz_low_power/`, flow settings in
+`flow/grade_1250mhz_low_power.mk` and the sign-off configuration
+`signoff/tania_xeq_1250mhz_low_power.toml`, whose goals hold release 2.1's
+power and hold targets. The flow's operand delay clock hook and spare cell
+script are not in place, so `make lp-synth` and later stages cannot run, and
+`make signoff` still signs off release 2.0.
+
 *Release 2.0, run `grade-1`, fill cells hidden, the same floorplan as release
 1.0. Drawn with `flow/picture.tcl` (`make grade-picture`).*
 
@@ -314,5 +326,7 @@ Open or not done:
   arrival, as the constraints do, every port is within budget.
 - The restructured filter and L8 term of release 2.0's placement trial
   (`grades/1250mhz/trials/`) were not taken past placement.
+- Release 2.1 is not built or signed off: no patch, proof, spare cells,
+  power breakdown or DRC draws of it have landed.
 - Release 2.0's bench runs clock at the locked design description's 909 ps,
   but the power runs, which use 800 ps; timing at 800 ps is sign-off's.
