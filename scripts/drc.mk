@@ -29,15 +29,18 @@ drc-coverage: drc-draws
 # release 1.1: seeded draws on the SRAM clock gating ECO's layout
 # eco-drc-coverage lists the windows that the ECO changed (cells added, removed, resized or moved,
 # from the two final DEFs) and fails while any of them is unchecked by the ECO's sign-off run and
-# its draws. The ECO's make include comes later, so its results folder is spelled out here.
+# its draws. eco-drc-all-coverage asks the same of every window of the die. The ECO's make include
+# comes later, so its results folder is spelled out here.
+# Seeds 2, 20 to 24, 3 and 19 were chosen for the ECO windows, and 31, 10, 32 and 8 for windows that
+# no earlier draw had checked.
 ECO_DRC_CONFIG ?= signoff/tania_xeq_sram_clock_gating.toml
 ECO_DRC_RESULTS := $(BUILD)/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes$(LANES)
-ECO_DRC_SEEDS ?= 2 20 21 22 23 24 3 19
+ECO_DRC_SEEDS ?= 2 20 21 22 23 24 3 19 31 10 32 8
 ECO_DRC_DRAW_DIRS := $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_$(seed))
 ECO_CELL_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(DRC_MACRO_LEFS)
 ECO_WINDOWS = python3 scripts/eco_windows.py
 
-.PHONY: eco-drc-draws eco-drc-coverage eco-windows-cases
+.PHONY: eco-drc-draws eco-drc-coverage eco-drc-all-coverage eco-drc-all-coverage-cases eco-windows-cases
 
 eco-drc-draws: $(addsuffix /report.json,$(ECO_DRC_DRAW_DIRS))
 
@@ -49,6 +52,51 @@ eco-drc-coverage: eco-drc-draws
 	    $(ECO_SIGNOFF_RUN) $(ECO_DRC_DRAW_DIRS)
 	$(ECO_WINDOWS) --wiring --before $(FINAL_DEF) --after $(ECO_DRC_RESULTS)/6_final.def $(addprefix --lef ,$(ECO_CELL_LEFS)) \
 	    $(ECO_SIGNOFF_RUN) $(ECO_DRC_DRAW_DIRS)
+
+# whole die
+# The script names only the first eight unchecked windows, so the list is read back from its map,
+# where an unchecked window is m (at least half under a macro) or a dot.
+drc_unchecked = awk '/^map, north row first/ { map = 1; next } \
+    map && /^  [0-9m.]+$$/ { line[rows++] = $$1; next } { map = 0 } \
+    END { for (column = 1; column <= length(line[0]); column++) for (row = 0; row < rows; row++) { \
+        mark = substr(line[rows - 1 - row], column, 1); place = sprintf(" (%d, %d)", column - 1, row); \
+        if (mark == "m") macro = macro place; else if (mark == ".") other = other place } \
+      if (macro != "") print "unchecked, at least half under a macro:" macro; \
+      if (other != "") print "unchecked, not under a macro:" other }' $(1)
+
+drc_all_coverage = ($(DRC_WINDOWS) --require-all --def $(1) $(2) > $(3); \
+    status=$$?; cat $(3); $(call drc_unchecked,$(3)); exit $$status)
+
+ECO_DRC_ALL_REPORT ?= $(BUILD)/signoff/eco_drc_all_coverage.txt
+
+eco-drc-all-coverage: eco-drc-draws
+	@$(call drc_all_coverage,$(ECO_DRC_RESULTS)/6_final.def,$(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
+	    $(ECO_SIGNOFF_RUN) $(ECO_DRC_DRAW_DIRS),$(ECO_DRC_ALL_REPORT))
+
+# bad cases on the made-up die of drc-windows-cases: the south row alone must fail and list the
+# north row, with the macro's window apart; both rows must pass and list nothing.
+ECO_DRC_ALL_CASES_DIR ?= $(BUILD)/checks/eco_drc_all
+
+eco-drc-all-coverage-cases:
+	@mkdir -p $(ECO_DRC_ALL_CASES_DIR)
+	@python3 $(DRC_CASES)/make_cases.py $(ECO_DRC_ALL_CASES_DIR)/draws
+	@$(call drc_all_coverage,$(ECO_DRC_ALL_CASES_DIR)/draws/die.def,$(ECO_DRC_ALL_CASES_DIR)/draws/south \
+	    $(ECO_DRC_ALL_CASES_DIR)/draws/north,$(ECO_DRC_ALL_CASES_DIR)/good.txt) > $(ECO_DRC_ALL_CASES_DIR)/good.log \
+	    || { cat $(ECO_DRC_ALL_CASES_DIR)/good.log; echo "eco-drc-all-coverage-cases: the good draws failed"; exit 1; }
+	@! grep -q "^unchecked" $(ECO_DRC_ALL_CASES_DIR)/good.log \
+	    || { cat $(ECO_DRC_ALL_CASES_DIR)/good.log; echo "eco-drc-all-coverage-cases: the good draws listed windows"; exit 1; }
+	@! $(call drc_all_coverage,$(ECO_DRC_ALL_CASES_DIR)/draws/die.def,$(ECO_DRC_ALL_CASES_DIR)/draws/south,$(ECO_DRC_ALL_CASES_DIR)/south.txt) \
+	    > $(ECO_DRC_ALL_CASES_DIR)/south.log || { cat $(ECO_DRC_ALL_CASES_DIR)/south.log; \
+	    echo "eco-drc-all-coverage-cases: the south row alone did not fail"; exit 1; }
+	@grep -qx "unchecked, not under a macro: (0, 1) (1, 1) (2, 1)" $(ECO_DRC_ALL_CASES_DIR)/south.log \
+	    || { cat $(ECO_DRC_ALL_CASES_DIR)/south.log; echo "eco-drc-all-coverage-cases: the north row was not listed"; exit 1; }
+	@! $(call drc_all_coverage,$(ECO_DRC_ALL_CASES_DIR)/draws/die_macro.def,--macro-lef $(ECO_DRC_ALL_CASES_DIR)/draws/block.lef \
+	    $(ECO_DRC_ALL_CASES_DIR)/draws/south,$(ECO_DRC_ALL_CASES_DIR)/macro.txt) > $(ECO_DRC_ALL_CASES_DIR)/macro.log \
+	    || { cat $(ECO_DRC_ALL_CASES_DIR)/macro.log; echo "eco-drc-all-coverage-cases: the draw with a macro did not fail"; exit 1; }
+	@grep -qx "unchecked, at least half under a macro: (1, 1)" $(ECO_DRC_ALL_CASES_DIR)/macro.log \
+	    && grep -qx "unchecked, not under a macro: (0, 1) (2, 1)" $(ECO_DRC_ALL_CASES_DIR)/macro.log \
+	    || { cat $(ECO_DRC_ALL_CASES_DIR)/macro.log; echo "eco-drc-all-coverage-cases: the macro's window was not apart"; exit 1; }
+	@echo "eco-drc-all-coverage-cases: the good draws passed, and the south row alone failed with the north row listed"
 
 # bad cases: a made-up 30 x 20 um die with draws of its own; two good draws cover it, a third
 # has a clip at a window edge that stays unplaced, and each bad input must fail with the line of
