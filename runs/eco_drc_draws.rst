@@ -304,3 +304,239 @@ What was not checked
   macro.
 * The stock markers are not judged by sign-off and were not compared window
   by window with release 1.0's.
+
+Whole-die coverage
+------------------
+
+Run ``eco-drc-draws-2`` asks more of release 1.1's DRC draws: every one of the
+die's 330 windows, not only the 24 ECO windows, should be checked at least
+once. ``make eco-drc-all-coverage`` runs ``scripts/drc_windows.py`` with
+``--require-all`` on the ECO's sign-off run and the draws of
+``ECO_DRC_SEEDS``, and fails while any window is unchecked. The script names
+only the first eight, so the target reads its map back and lists every
+unchecked window by (column, row), those at least half under a macro apart.
+``make eco-drc-all-coverage-cases`` runs the same recipe on the made-up die of
+``drc-windows-cases``: both rows pass and list nothing, the south row alone
+fails and lists ``(0, 1) (1, 1) (2, 1)``, and with the block over (1, 1) that
+window is listed under a macro. The target is not yet a step of CI.
+
+Before this run, the default draw and seeds 2, 20 to 24, 3 and 19 had checked
+207 windows. The map printed above lacks the die's south row, which is
+``.mm.1m2m...1.mm1......`` and holds the other four checked windows.
+
+Where the sampler draws
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A draw writes its 66 clips about a minute after it starts (50 to 70 s for
+seed 1). We started each probe with the recipe's command, placed its clips
+with the script's own ``window_of`` once all 66 were written, and then stopped
+the draw, never more than two at a time. The default draw (``--only drc``
+without a seed) and the eight earlier seeds drew the windows of
+``eco-drc-draws-1``, the same 207, each as many times as its map gives, and
+each of the six draws kept below checked on its full run the windows of its
+probe. So a seed's sample depends on the seed alone, and a stopped probe tells
+what a full draw of that seed would check. The 41 probes were the
+default and seeds 1 to 40. A probe checks nothing and counts for nothing in
+the coverage.
+
+.. code-block:: text
+
+   where the clips of the 41 probes fell (draws per window, 9 for nine or more; never drawn: m at least half under a macro, . otherwise)
+     1m291181..11922m.....1
+     .1m8mm4m21.193m21...11
+     .119232m.99993mm129991
+     .m19mm8m999992m1999995
+     953975929999931m999993
+     3399999999999999999953
+     .225999999999999999942
+     2....11999788999999911
+     2..4989899999999999983
+     .299999999999999999996
+     39697992899995mm699999
+     2119m15m9999952m999999
+     3m19mm4m2999931m894592
+     .2m9mm4112.791m22.1.11
+     2mm5125m...161m2.111..
+
+The sample is far from uniform. A window's rate follows the logic cells
+(fill, decap and taps left out) that the final DEF places in it: every window
+with more than 50 of them was drawn, and the 83 windows with none were drawn
+0.81 times in 41 draws on average, about 2% a draw.
+
+.. list-table:: Probes by kind of window
+   :header-rows: 1
+
+   * - Windows
+     - Count
+     - Drawn at least once
+     - Mean draws of 41
+   * - at least half under a macro
+     - 76
+     - 42
+     - 1.21
+   * - outer row or column, not under a macro
+     - 54
+     - 35
+     - 2.44
+   * - other
+     - 200
+     - 186
+     - 12.41
+
+So the sampler can draw windows under the macros and on the edge, and
+probes found a seed for 42 of the 76 macro windows and 35 of the 54 edge
+windows, for example (0, 0) with seeds 37 and 40, (21, 14) with seed 35 and
+(13, 3) under the lane 0 coefficient store with seeds 1, 8, 13, 15 and 16.
+67 windows were never drawn in 41 probes: 34 under a macro, 19 more on the
+edge, and (1, 6), (1, 7), (2, 6), (2, 7), (3, 7), (4, 7), (8, 12), (10, 1),
+(10, 13), (17, 1), (17, 13), (18, 13), (19, 1) and (19, 13), which hold at most
+34 logic cells each. Release 1.0's 27 draws left (2, 6), (2, 7), (3, 7), (4, 7)
+and (8, 12) unchecked too. None of them was shown to be out of the sampler's
+reach, but at 2% a draw the last of 67 such windows would take some 200 draws
+(50 x ln 67), about 20 hours of DRC two at a time at this run's 12 minutes a
+draw, and that is beyond this run.
+
+Kept draws
+~~~~~~~~~~
+
+Seeds were kept greedily by the windows they added to the 207. The first two
+full draws, of seeds 9 and 12, were chosen for coverage on their own before
+that, were stopped within minutes and count for nothing. The six kept draws
+ran to their end, two side by side, each in its own folder::
+
+   make -j 2 -o build/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes2/6_final.gds \
+       eco-drc-draws ECO_DRC_SEEDS="31 10" DRC_THREADS=3
+
+and the same for ``"32 8"`` and ``"33 18"``. Each ran
+``signoff run signoff/tania_xeq_sram_clock_gating.toml --only drc --seed N -j 3
+--out build/signoff/eco_drc_N``. ``build/eco/sram_clock_gating/design.json``
+was missing, and sign-off's DRC stops without it, so it was written again by
+``scripts/eco_sources.py`` (the recipe of ``make eco-sources``) with the
+ECO's two patches. The layout was not rebuilt.
+
+No draw found a violation. Each ran 258 rules, passed all three items, and
+its ``drc/violations.txt`` holds exactly its stock markers, all in the same
+13 stock rules (``V4.M5.AUX.2`` the most, 51,192 markers in the six draws).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC time (s)
+     - Violations
+     - Markers in stock rules (not judged)
+     - Windows not checked before
+     - Windows so far
+   * - ``eco-drc-draws-1``, default and eight seeds
+     - -
+     - 0
+     - -
+     - -
+     - 207
+   * - ``--seed 31``
+     - 720
+     - 0
+     - 30,144
+     - (0, 14) (2, 10) (7, 10) (9, 1) (10, 7) (13, 1) (13, 12) (20, 8)
+     - 215
+   * - ``--seed 10``
+     - 699
+     - 0
+     - 30,475
+     - (5, 0) (6, 1) (14, 2) (20, 9) (21, 8) (21, 12)
+     - 221
+   * - ``--seed 32``
+     - 683
+     - 0
+     - 31,022
+     - (2, 11) (3, 0) (8, 2) (16, 12) (17, 0) (21, 13)
+     - 227
+   * - ``--seed 8``
+     - 694
+     - 0
+     - 31,387
+     - (4, 14) (13, 3) (13, 4) (15, 13) (19, 0)
+     - 232
+   * - ``--seed 33``
+     - 696
+     - 0
+     - 31,824
+     - (4, 12) (10, 14) (12, 0) (14, 9)
+     - 236
+   * - ``--seed 18``
+     - 699
+     - 0
+     - 30,860
+     - (2, 8) (5, 3) (6, 12) (18, 0)
+     - 240
+
+Coverage
+~~~~~~~~
+
+``ECO_DRC_SEEDS`` now holds the eight earlier seeds and the six kept ones.
+Only the six kept draws are on this machine: the ECO's sign-off run and the
+earlier draws were gone and were not run again. So the target was run on the
+six alone, with ``make -o ... eco-drc-all-coverage ECO_DRC_SEEDS="31 10 32 8
+33 18" ECO_SIGNOFF_RUN=``, and failed, as it must:
+
+.. code-block:: text
+
+   map, north row first (digit: draws that checked the window, 9 for nine or more; unchecked: m at least half under a macro, . otherwise):
+     1mm.1m.m..1.2mmm......
+     .mm2mm1m.....1m1.....1
+     .mm21m1m.35562mm1.2211
+     .m1.mm1m.5146mmm224222
+     2111111121244mmm122131
+     ..1123135.314114443211
+     ..11112134141441333311
+     .......2131221.15141..
+     1...2132.323532522241.
+     ..2314...312351122132.
+     .112m111.12441mm143252
+     .mm1m1.m421321mm143.4.
+     .mm2mm.m12243m1m11.12.
+     .mm1mm1m.1.2.1mm1.....
+     .mm2m11m....1mmm.111..
+   covered 190 of 330 windows (57.6%) in 6 draws, at least; 0 clips left unplaced
+   macros: 8 placed; 76 windows at least half under one, 17 of them checked; 59 of the 140 unchecked windows are at least half under one
+   FAIL 140 windows never checked, first [(0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (0, 5), (0, 7), (0, 8)]
+
+With the windows of ``eco-drc-draws-1``, the 15 draws checked 240 of the 330
+windows, against 207 before. This map is not printed by the script. It adds
+the probes' windows of the default and the eight earlier seeds, which are
+those of ``eco-drc-draws-1``, to the six kept draws. On a machine with all 15
+folders, ``make eco-drc-all-coverage`` will print it and fail on the 90
+windows below.
+
+.. code-block:: text
+
+     1m141141..116mmm......
+     .1m3mm3m1..172m11....1
+     .mm5111m.78992mm114431
+     .m12mm4m194991m1547843
+     521222315637911m246252
+     1247873673828416795612
+     ..12355867697994647511
+     1.....14351534669384..
+     2..152544745975985683.
+     ..44585344579834464751
+     14252322346991mm298696
+     11m3m11m5559811m487363
+     1mm8mm1m1679811m33235.
+     .mm3mm1m.1.451m12.1...
+     .mm2113m...11mm1.111..
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* 90 windows are unchecked, 43 of them at least half under a macro and 25
+  more on the die's edge. ``make eco-drc-all-coverage`` fails on them.
+* 23 of the 90 were drawn by a probed seed that was not run to its end, each
+  by one to three of them: for example (21, 6) by seeds 12, 25 and 34, (0, 0)
+  by 37 and 40, and (1, 12) by 16. 15 more full draws of probed seeds would
+  check them, one to three new windows a draw.
+* The other 67 were never drawn in 41 probes, as listed above. They are
+  drawn, if at all, at about 2% a draw or less, and they are why complete
+  coverage was not reached.
+* The stock markers are not judged by sign-off and were not compared window
+  by window with the earlier draws.

@@ -316,3 +316,15 @@ draws on release 1.1.
      - 0
      - 16,047 / 16,053 / 16,303
      - :doc:`release_5`
+   * - eco-drc-draws-2
+     - layout of ``eco-1``, scripts of ``514c2ab``
+     - DRC alone on release 1.1, seeds 31, 10, 32, 8, 33 and 18 kept from 41
+       probed samples; every draw clean; 240 of 330 windows checked with
+       ``eco-drc-draws-1``, 67 never drawn in 41 probes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_drc_draws`
