@@ -1,4 +1,4 @@
-# Hold cells by cause, on release 2.0's final layout
+# Hold cells by cause and clock tree power by level, on release 2.0's final layout
 
 FLOW_HOME ?= /opt/orfs/flow
 LANES ?= 2
@@ -15,11 +15,21 @@ HOLD_CAUSES_LEFS := $(HOLD_CAUSES_KIT)/lef/asap7_tech_1x_201209.lef $(HOLD_CAUSE
     $(HOLD_CAUSES_KIT)/lef/fakeram7_64x256.lef
 hold_causes_libs = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(HOLD_CAUSES_FLOW_CONFIG)) \
     LANES=$(LANES) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+HOLD_CAUSES_TYPICAL_LIBERTY := \
+    $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wildcard $(HOLD_CAUSES_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz))) \
+    $(foreach vt,LVT SLVT,$(HOLD_CAUSES_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+    $(HOLD_CAUSES_KIT)/lib/NLDM/fakeram_256x64.lib $(HOLD_CAUSES_KIT)/lib/NLDM/fakeram7_64x256.lib
+
+# Sign-off's TT extraction and the full-load bench run's activity, which the grade's sign-off leaves
+CLOCK_LEVELS_SPEF ?= build/signoff/grade_1250mhz/parasitics/TT.spef
+CLOCK_LEVELS_ACTIVITY ?= build/grade/1250mhz/checks/stdcell_power/workload.design.saif
 
 HOLD_CAUSES = python3 scripts/hold_causes.py --lef $(HOLD_CAUSES_LEFS) --sdc $(HOLD_CAUSES_SDC) \
     --threads $(HOLD_CAUSES_THREADS)
+CLOCK_LEVELS = python3 scripts/clock_levels.py --lef $(HOLD_CAUSES_LEFS) --sdc $(HOLD_CAUSES_SDC) \
+    --threads $(HOLD_CAUSES_THREADS)
 
-.PHONY: hold-causes hold-causes-ss hold-causes-cases
+.PHONY: hold-causes hold-causes-ss clock-levels hold-causes-cases
 
 hold-causes:
 	$(HOLD_CAUSES) --netlist $(HOLD_CAUSES_RESULTS)/6_final.v --def $(HOLD_CAUSES_RESULTS)/6_final.def \
@@ -32,15 +42,26 @@ hold-causes-ss:
 	    --spef $(HOLD_CAUSES_RESULTS)/6_final.spef --liberty $(call hold_causes_libs,SLOW) --corner SS \
 	    --build $(HOLD_CAUSES_DIR)/hold_causes_ss
 
+clock-levels:
+	$(CLOCK_LEVELS) --netlist $(HOLD_CAUSES_RESULTS)/6_final.v --def $(HOLD_CAUSES_RESULTS)/6_final.def \
+	    --spef $(CLOCK_LEVELS_SPEF) --liberty $(HOLD_CAUSES_TYPICAL_LIBERTY) --activity $(CLOCK_LEVELS_ACTIVITY) \
+	    --build $(HOLD_CAUSES_DIR)/clock_levels
+
 # bad cases
 # A hold cell on an undriven net, a DEF with a hold cell that the netlist lacks and a missing SPEF
-# must each stop the hold script with its own line. The tiny cases stop before the timer runs.
+# must each stop the hold script with its own line; a flop clocked through an AND gate and a
+# missing activity file must stop the clock script. The tiny cases stop before the timer runs, so
+# their DEF stands in for the parasitics and the activity.
 HOLD_CAUSES_CASES := tests/cases/hold_causes
 HOLD_CAUSES_CASES_DIR := $(HOLD_CAUSES_DIR)/cases
 HOLD_CAUSES_TINY = $(HOLD_CAUSES) --liberty $(call hold_causes_libs,FAST) --netlist $(HOLD_CAUSES_CASES)/untraceable.v
+CLOCK_LEVELS_TINY = $(CLOCK_LEVELS) --liberty $(HOLD_CAUSES_TYPICAL_LIBERTY) --def $(HOLD_CAUSES_CASES)/tiny.def \
+    --spef $(HOLD_CAUSES_CASES)/tiny.def
 HOLD_CASE_UNTRACEABLE := '^FAIL hold causes: hold2 cannot be traced back to a register, SRAM or port (undriven net floating)$$'
 HOLD_CASE_EXTRA := '^FAIL hold causes: the DEF has 3 hold cells and the netlist 2$$'
 HOLD_CASE_ABSENT := '^FAIL hold causes: missing input: SPEF $(HOLD_CAUSES_CASES)/absent.spef$$'
+CLOCK_CASE_LOGIC := '^FAIL clock levels: the clock net clk reaches clock_and/A (AND2x2_ASAP7_75t_L), no clock pin$$'
+CLOCK_CASE_ABSENT := '^FAIL clock levels: missing input: activity $(HOLD_CAUSES_CASES)/absent.saif$$'
 hold_causes_expect = status=$$?; cat $(1); test $$status -eq 1 && grep -q $(2) $(1) \
     || { echo "hold-causes-cases: $(3) did not fail as expected"; exit 1; }
 
@@ -55,4 +76,10 @@ hold-causes-cases:
 	@$(HOLD_CAUSES_TINY) --def $(HOLD_CAUSES_CASES)/tiny.def --spef $(HOLD_CAUSES_CASES)/absent.spef \
 	    --build $(HOLD_CAUSES_CASES_DIR)/absent > $(HOLD_CAUSES_CASES_DIR)/absent.txt; \
 	    $(call hold_causes_expect,$(HOLD_CAUSES_CASES_DIR)/absent.txt,$(HOLD_CASE_ABSENT),absent.spef)
-	@echo "hold-causes-cases: all three bad cases failed with their own lines"
+	@$(CLOCK_LEVELS_TINY) --netlist $(HOLD_CAUSES_CASES)/logic_clock.v --activity $(HOLD_CAUSES_CASES)/tiny.def \
+	    --build $(HOLD_CAUSES_CASES_DIR)/logic_clock > $(HOLD_CAUSES_CASES_DIR)/logic_clock.txt; \
+	    $(call hold_causes_expect,$(HOLD_CAUSES_CASES_DIR)/logic_clock.txt,$(CLOCK_CASE_LOGIC),logic_clock.v)
+	@$(CLOCK_LEVELS_TINY) --netlist $(HOLD_CAUSES_CASES)/untraceable.v --activity $(HOLD_CAUSES_CASES)/absent.saif \
+	    --build $(HOLD_CAUSES_CASES_DIR)/absent_activity > $(HOLD_CAUSES_CASES_DIR)/absent_activity.txt; \
+	    $(call hold_causes_expect,$(HOLD_CAUSES_CASES_DIR)/absent_activity.txt,$(CLOCK_CASE_ABSENT),absent.saif)
+	@echo "hold-causes-cases: all five bad cases failed with their own lines"
