@@ -19,3 +19,19 @@ export SPARE_REPORT = $(GRADE_HOME)/spare_cells.txt
 
 # clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/low_power_cts.tcl
+
+# The tree: the grade's limits, with BUFx16f as its root only, so that the levels below take BUFx4
+# to BUFx12, and its registers gathered into leaves of at most 30 sinks within 45 um. Release 2.0's
+# leaves below the gates had a median of 17 sinks, and its 674 leaves there drew 4.57 of its
+# 7.96 mW of clock power at TT.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 45 $(CTS_TREE_LIMITS)
+
+# Each SRAM's clock gate is driven from two levels above the nearest free leaf's input, one more
+# than release 2.0, so that the macro's clock comes about one buffer delay earlier: release 2.0
+# added 500 hold cells at 432 SRAM input pins.
+export SRAM_CLOCK_LEVELS = 2
+
+# global routing: the hold repair there may use the kit's delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/low_power_global_route.tcl

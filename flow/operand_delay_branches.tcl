@@ -11,7 +11,7 @@ set branch_cell HB1xp67_ASAP7_75t_L
 set loads {}
 foreach inst [$block getInsts] {
     if {![string match {*u_operand_delay.g_entry*} [$inst getName]]} continue
-    if {![[$inst getMaster] isSequential]} continue
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
     set d [$inst findITerm D]
     if {$d eq "NULL" || [$d getNet] eq "NULL"} {
         utl::error FLW 60 "Operand delay entry [$inst getName] has no D net"

@@ -52,7 +52,13 @@ if {![llength $leaves]} {
 # free leaf buffer, which puts it within about 15 ps of the register mean. The pin is 25 fF: hung
 # straight on an upper net, two of them slowed every leaf below by about 50 ps. An SRAM with a
 # clock gate of its own (release 2.0) gets that gate there in place of the buffer, sized by
-# SRAM_CLOCK_GATE_CELL when it is set.
+# SRAM_CLOCK_GATE_CELL when it is set. SRAM_CLOCK_LEVELS (default 1) sets how many levels above
+# the leaf buffer's input the SRAM's buffer or gate is driven from: each level moves the macro's
+# clock earlier by about one buffer delay, which the SRAM inputs' hold gains and their setup pays.
+set sram_clock_levels 1
+if {[info exists ::env(SRAM_CLOCK_LEVELS)]} {
+    set sram_clock_levels $::env(SRAM_CLOCK_LEVELS)
+}
 set index 0
 foreach inst_name $::sram_clock_pins {
     set pin [[$block findInst $inst_name] findITerm clk]
@@ -70,8 +76,9 @@ foreach inst_name $::sram_clock_pins {
         }
     }
     set source [[$best findITerm A] getNet]
-    set parent [driver $source]
-    if {$parent ne "" && [is_clock_buffer [$parent getInst]]} {
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [driver $source]
+        if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} break
         set source [[[$parent getInst] findITerm A] getNet]
     }
     if {[dict exists $::sram_clock_gates $inst_name]} {

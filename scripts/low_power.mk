@@ -9,7 +9,11 @@ LP_DIR := build/grade/$(LP)
 LP_RESULTS := $(LP_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
 LP_DRC_SEEDS ?= 2 3 4 5
 LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_NAME=lp_drc \
-    GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)"
+    GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)" \
+    FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
+    PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl" \
+    CTS_HOOKS="flow/low_power_cts.tcl flow/clock_gate_groups.tcl" \
+    GRT_HOOKS=flow/low_power_global_route.tcl
 
 lp-%:
 	$(LP_MAKE) grade-$*
