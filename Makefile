@@ -44,6 +44,11 @@ $(HASH_DIR)/settings-%.txt: FORCE
 FORCE:
 
 # stage inputs
+# A variant's own hook scripts, named on make's command line, count with its stages' inputs.
+FLOORPLAN_HOOKS ?=
+PLACE_HOOKS ?=
+CTS_HOOKS ?=
+GRT_HOOKS ?=
 SETTINGS_synth = LANES=$(LANES) THREADS=$(THREADS)
 SYNTH_INPUTS := $(call hashed,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl) \
     $(HASH_DIR)/settings-synth.txt
@@ -53,16 +58,16 @@ FLOW_SETTINGS := $(call hashed,$(sort flow/config.mk $(FLOW_CONFIG)) flow/set_rc
     $(HASH_DIR)/settings-flow.txt
 
 FLOORPLAN_INPUTS := $(call hashed,$(SYNTH_NETLIST) flow/pre_floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
-    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl) $(FLOW_SETTINGS)
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl $(FLOORPLAN_HOOKS)) $(FLOW_SETTINGS)
 $(call hashed,$(SYNTH_NETLIST)): $(SYNTH_NETLIST)
 
-PLACE_INPUTS := $(call hashed,$(FLOORPLAN_DEF) flow/scan_stitch.tcl) $(FLOW_SETTINGS)
+PLACE_INPUTS := $(call hashed,$(FLOORPLAN_DEF) flow/scan_stitch.tcl $(PLACE_HOOKS)) $(FLOW_SETTINGS)
 $(call hashed,$(FLOORPLAN_DEF)): $(FLOORPLAN_DEF)
 
-CTS_INPUTS := $(call hashed,$(PLACE_DEF) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl) $(FLOW_SETTINGS)
+CTS_INPUTS := $(call hashed,$(PLACE_DEF) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl $(CTS_HOOKS)) $(FLOW_SETTINGS)
 $(call hashed,$(PLACE_DEF)): $(PLACE_DEF)
 
-GRT_INPUTS := $(call hashed,$(CTS_DEF)) $(FLOW_SETTINGS)
+GRT_INPUTS := $(call hashed,$(CTS_DEF) $(GRT_HOOKS)) $(FLOW_SETTINGS)
 $(call hashed,$(CTS_DEF)): $(CTS_DEF)
 
 ROUTE_INPUTS := $(call hashed,$(GRT_DEF)) $(FLOW_SETTINGS)
@@ -170,3 +175,9 @@ include scripts/grade.mk
 
 # release 2.1: the grade's low-power variant
 include scripts/low_power.mk
+
+# the variant's operand delay proof, spare cells, power by unit and kind, and hold cells by cause
+include scripts/operand_delay.mk
+include scripts/spare_cells.mk
+include scripts/power_breakdown.mk
+include scripts/hold_causes.mk
