@@ -357,6 +357,11 @@ def net_of(design, component, pin, index):
     return index.get((component, pin))
 
 
+# Spare cells (flow/spare_cells.tcl) carry this prefix. Their flops have tied clock and data pins
+# and stay off the chains, so they are counted apart.
+SPARE_PREFIX = "spare_"
+
+
 def check_scan(design, lanes, report):
     index = {}
     for net, connections in design.nets.items():
@@ -364,8 +369,12 @@ def check_scan(design, lanes, report):
             index[connection] = net
     flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
     others = [name for name, component in design.components.items()
-              if re.match(r"(DFF|DHL|DLL|SDFL)", component["master"])]
-    report.check("scan_flops", not others and flops, f"{len(flops)} scan flops, {len(others)} flops without scan")
+              if re.match(r"(DFF|DHL|DLL|SDFL)", component["master"]) and not name.startswith(SPARE_PREFIX)]
+    spares = [name for name, component in design.components.items()
+              if re.match(r"(DFF|SDF)", component["master"]) and name.startswith(SPARE_PREFIX)]
+    flops -= set(spares)
+    report.check("scan_flops", not others and flops, f"{len(flops)} scan flops, {len(others)} flops without scan"
+                 + (f", {len(spares)} spare flops apart" if spares else ""))
 
     # Follows a net to the next scan input or to the scan output, through buffers and inverters.
     def successors(net):

@@ -60,7 +60,10 @@ def main():
     ungated = 0
     always_on = 0
     others = {}
-    flops = [(name, pins) for name, (master, pins) in netlist.instances.items() if FLOP.match(master)]
+    # Spare flops (flow/spare_cells.tcl) have their clock pins tied and are counted apart.
+    spares = sum(1 for name, (master, _) in netlist.instances.items() if FLOP.match(master) and name.startswith("spare_"))
+    flops = [(name, pins) for name, (master, pins) in netlist.instances.items()
+             if FLOP.match(master) and not name.startswith("spare_")]
     if not flops:
         print(f"FAIL clock gating: no flops in {arguments.netlist}")
         return 1
@@ -84,7 +87,8 @@ def main():
         print(f"{len(items)} flops with a clock from {kind}, e.g. {items[0][0]} ({items[0][1]})")
     share = 100.0 * gated / len(flops)
     figure = (f"{os.path.basename(arguments.netlist)}, {share:.1f}% of {len(flops)} flops behind a clock gate ({gated} gated, {ungated} on the root, "
-              f"{always_on} behind a gate tied on), limit {arguments.minimum:.0f}%")
+              f"{always_on} behind a gate tied on), limit {arguments.minimum:.0f}%"
+              + (f", {spares} spare flops apart" if spares else ""))
     if others or share < arguments.minimum:
         print(f"FAIL clock gating: {figure}")
         return 1

@@ -9,7 +9,7 @@ import sys
 
 from check_liberty import CheckError, read_liberty, read_sdc
 from netlist import Netlist, NetlistError
-from scan_shift import BUFFER, CHAINS, FLOP, INVERTER, SCAN_FLOP, follow, trace_chains
+from scan_shift import BUFFER, CHAINS, FLOP, INVERTER, SCAN_FLOP, SPARE_PREFIX, follow, trace_chains
 
 CLOCK_INVERTER = re.compile(r"^CKINV")
 
@@ -211,7 +211,10 @@ def main():
         problems.append(f"{len(scan_inputs)} scan inputs and {len(scan_outputs)} scan outputs for {CHAINS} chains")
     chains, faults = trace_chains(netlist)
     problems += faults
-    flops = [name for name, (master, _) in netlist.instances.items() if FLOP.match(master)]
+    spares = [name for name, (master, _) in netlist.instances.items()
+              if FLOP.match(master) and name.startswith(SPARE_PREFIX)]
+    flops = [name for name, (master, _) in netlist.instances.items()
+             if FLOP.match(master) and not name.startswith(SPARE_PREFIX)]
     unscanned = [name for name in flops if not SCAN_FLOP.match(netlist.instances[name][0])]
     stitched = sum(len(chain) for chain, _ in chains)
     if unscanned:
@@ -298,7 +301,8 @@ def main():
              f"Scan enable: {arguments.scan_enable}, active {level}. It reaches SE of every scan flop and the test "
              f"pin of all {len(gate_instances)} clock gates, which it holds open.",
              f"Shift clock: {sdc['clock']}, {port_edge} edge, {sdc['period']:g} ps period in the shift constraints.",
-             f"Scan flops: {stitched} on {len(chains)} chains, every flop of the netlist ({', '.join(masters)}).",
+             f"Scan flops: {stitched} on {len(chains)} chains, every flop of the netlist ({', '.join(masters)})"
+             + (f" but {len(spares)} spare flops ({SPARE_PREFIX}*), whose clock and data pins are tied." if spares else "."),
              "",
              "Every flop inverts from SI to QN, and a chain also passes through some inverters of the logic",
              "that hang off a QN. Inversions are counted from the scan input to each flop's SI pin, so a flop",

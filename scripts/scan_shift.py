@@ -14,6 +14,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# Spare cells (flow/spare_cells.tcl) carry this prefix; their flops have tied clock and data pins
+# and stay off the chains.
+SPARE_PREFIX = "spare_"
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -101,7 +104,8 @@ def main():
         print(f"FAIL scan shift: {error}")
         return 1
     chains, faults = trace_chains(netlist)
-    flops = [name for name, (master, _) in netlist.instances.items() if FLOP.match(master)]
+    flops = [name for name, (master, _) in netlist.instances.items()
+             if FLOP.match(master) and not name.startswith(SPARE_PREFIX)]
     unscanned = [name for name in flops if not SCAN_FLOP.match(netlist.instances[name][0])]
     stitched = sum(len(chain) for chain, _ in chains)
     if unscanned:
