@@ -55,23 +55,33 @@ finish_steps() {
     background=()
 }
 
-# sources, bench, coverage and mutants of release 1.0, release 1.1 and the 1.25 GHz grade, side by side
+# sources, bench, coverage and mutants of release 1.0, release 1.1, the 1.25 GHz grade and its
+# low-power variant, side by side
 step eco-sources make eco-sources
 step grade-sources make grade-sources
+step lp-sources make lp-sources
 start_step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
 start_step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-eco-function
 start_step grade-function signoff run signoff/tania_xeq_1250mhz.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-grade-function
+start_step lp-function signoff run signoff/tania_xeq_1250mhz_low_power.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-lp-function
 finish_steps
 
 # release 1.1 and the grade: the macro clock checks in every bench run, and those checks, the SRAM
 # clock comparison and the grade's SRAM clock and pin checks on their bad inputs
 step eco-bench-checks make eco-bench-checks
 step grade-bench-checks make grade-bench-checks
+step lp-bench-checks make lp-bench-checks
 step eco-assertion-cases make eco-assertion-cases
 step sram-clocks-cases make sram-clocks-cases
+
+# the variant's operand delay proved equal to the released one, and four and six entries failing
+# that proof, beside synthesis and placement
+start_step operand-delay-proof make operand-delay-proof
+start_step operand-delay-proof-cases make operand-delay-proof-cases
 
 # synthesis, floorplan and placement, then the gate on the placed stage
 step flow make place
@@ -89,6 +99,12 @@ step liberty-cases make check-liberty-cases
 # the DRC window coverage script on its made-up die and bad inputs
 step drc-windows-cases make drc-windows-cases
 step eco-windows-cases make eco-windows-cases
+step eco-drc-all-coverage-cases make eco-drc-all-coverage-cases
+
+# the spare cell, power breakdown and hold cause scripts on their bad inputs
+step spare-cells-cases make spare-cells-cases
+step power-breakdown-cases make power-breakdown-cases
+step hold-causes-cases make hold-causes-cases
 
 # placed netlist against the RTL
 step equivalence make equiv
@@ -96,6 +112,8 @@ step equivalence make equiv
 # constraints and taps of the placed design
 step early signoff run signoff/tania_xeq.toml --early "$(make -s print-place-def)" \
     --out build/signoff/ci-early
+
+finish_steps
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 # Standard-cell power of one layout by unit, lane and kind
-# Read after the Makefile, whose kit views and grade folders it takes:
-#   make -f Makefile -f scripts/power_breakdown.mk power-breakdown POWER_BREAKDOWN_NETLIST=...
+# Included by the Makefile, whose kit views and grade folders it takes:
+#   make power-breakdown POWER_BREAKDOWN_NETLIST=...
 
 POWER_BREAKDOWN_DIR ?= build/breakdown
 POWER_BREAKDOWN_NETLIST ?= $(GRADE_RESULTS)/6_final.v
@@ -27,7 +27,7 @@ power-breakdown:
 # Release 2.0 at sign-off's TT parasitics and the workload run of its standard-cell power check,
 # which gave 38.43 mW.
 power-breakdown-release-2.0:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/power_breakdown.mk power-breakdown \
+	$(MAKE) --no-print-directory power-breakdown \
 	    POWER_BREAKDOWN_OUTPUT=$(POWER_BREAKDOWN_DIR)/release_2.0.txt POWER_BREAKDOWN_EXPECT_MW=38.43
 
 # bad cases
