@@ -3,12 +3,12 @@
 # their gates, and at FF the timer's derate on the unshared part of the two clock paths turns a
 # few picoseconds of skew into 15 or more, which the hold repair then pays for in delay cells.
 # Each group below is a set of gates in one lane whose registers feed each other; the hook hangs
-# the group's gates from one new tree buffer, of the size that drove the group's first gate, at
-# the gates' centre and driven from the net one level above that gate's buffer, so the group's
-# clock paths part only below that buffer. Tree buffers that are left without loads are removed.
+# the group's gates on the tree buffer of the group's first gate, so the group's clock paths part
+# only below that buffer. Tree buffers that are left without loads are removed. A first trial hung
+# each group on a new buffer one level up; those buffers loaded the tree's upper nets, and the
+# free leaves below them came late enough to fail the port register skew at SS.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # name, then gate instances below the lane, first gate first
 set clock_gate_groups {
@@ -60,32 +60,13 @@ foreach lane [lsort $lanes] {
             lappend gates {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
         }
 
-        # the first gate's buffer and the net above it
-        set first_net [[[lindex $gates 0] findITerm CLK] getNet]
-        set first_driver [clock_driver $first_net]
+        # the first gate's tree buffer and net
+        set net [[[lindex $gates 0] findITerm CLK] getNet]
+        set first_driver [clock_driver $net]
         if {$first_driver eq "" || ![is_tree_buffer [$first_driver getInst]]} {
             utl::error FLW 72 "Clock gate group $group of $lane: the first gate is not driven by a tree buffer"
         }
-        set master [[$first_driver getInst] getMaster]
-        set source [[[$first_driver getInst] findITerm A] getNet]
-
-        # the group's buffer at the gates' centre
-        set x 0
-        set y 0
-        foreach gate $gates {
-            lassign [$gate getLocation] gate_x gate_y
-            incr x $gate_x
-            incr y $gate_y
-        }
-        set x [expr {$x / [llength $gates]}]
-        set y [expr {$y / [llength $gates]}]
-        set buffer [odb::dbInst_create $block $master "clock_group_buffer_$index"]
-        set net [odb::dbNet_create $block "clock_group_$index"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [$first_driver getInst]
         incr index
 
         # the gates move to it, and the tree buffers they leave without loads go
@@ -120,7 +101,7 @@ foreach lane [lsort $lanes] {
             }
             set old_nets $next
         }
-        utl::report "Clock gate group $group of $lane: [llength $gates] gates on clock_group_buffer_[expr {$index - 1}] ([$master getName]) from [$source getName]"
+        utl::report "Clock gate group $group of $lane: [llength $gates] gates on [$buffer getName] ([[$buffer getMaster] getName])"
     }
 }
-utl::report "Clock gate groups: $index buffers added, $removed tree buffers left without loads removed"
+utl::report "Clock gate groups: $index groups, $removed tree buffers left without loads removed"

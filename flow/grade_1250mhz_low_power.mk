@@ -28,10 +28,14 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
     -sink_clustering_size 30 -sink_clustering_max_diameter 45 $(CTS_TREE_LIMITS)
 
-# Each SRAM's clock gate is driven from two levels above the nearest free leaf's input, one more
-# than release 2.0, so that the macro's clock comes about one buffer delay earlier: release 2.0
-# added 500 hold cells at 432 SRAM input pins.
+# Each SRAM's clock gate is hung two levels above the nearest free leaf's input, one more than
+# release 2.0, so that the macro's clock comes about one buffer delay earlier: release 2.0 added
+# 500 hold cells at 432 SRAM input pins. The gates that land on one tree net share a BUFx12 of
+# their own, driven from the net above: hung on the tree net itself, six of them slowed the free
+# leaves below it, and the input port's registers came 42.9 ps after the mean at SS, over the
+# 40 ps that sign-off allows registers on port paths.
 export SRAM_CLOCK_LEVELS = 2
+export SRAM_CLOCK_SHARED_BUFFER = BUFx12_ASAP7_75t_L
 
 # global routing: the hold repair there may use the kit's delay cells
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/low_power_global_route.tcl

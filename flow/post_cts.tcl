@@ -103,6 +103,47 @@ foreach inst_name $::sram_clock_pins {
     $buffer setPlacementStatus PLACED
     utl::report "Clock: $inst_name on [$buffer getName], driven by [$source getName] above [$best getName]"
 }
+
+# SRAM_CLOCK_SHARED_BUFFER (a buffer cell) gives the SRAM gates that the loop above hung on one
+# tree net a buffer of their own, driven from the net one level above, at the gates' centre. Their
+# clock pins and wires then load that buffer, not the tree net, whose other leaves they had slowed;
+# the gates' arrival stays about that of the net they were hung on.
+if {[info exists ::env(SRAM_CLOCK_SHARED_BUFFER)] && [dict size $::sram_clock_gates]} {
+    set shared {}
+    dict for {inst_name gate_name} $::sram_clock_gates {
+        set gate [$block findInst $gate_name]
+        dict lappend shared [[[$gate findITerm CLK] getNet] getName] $gate
+    }
+    set shared_index 0
+    dict for {net_name gates} $shared {
+        set net [$block findNet $net_name]
+        set parent [driver $net]
+        if {$parent eq "" || ![is_clock_buffer [$parent getInst]]} {
+            utl::error FLW 53 "SRAM clock net $net_name is not driven by a tree buffer"
+        }
+        set above [[[$parent getInst] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_SHARED_BUFFER)] \
+            "sram_clock_shared_$shared_index"]
+        set shared_net [odb::dbNet_create $block "sram_clock_shared_$shared_index"]
+        $shared_net setSigType CLOCK
+        [$buffer findITerm A] connect $above
+        [$buffer findITerm Y] connect $shared_net
+        set x 0
+        set y 0
+        foreach gate $gates {
+            set clk [$gate findITerm CLK]
+            $clk disconnect
+            $clk connect $shared_net
+            lassign [$gate getLocation] gate_x gate_y
+            incr x $gate_x
+            incr y $gate_y
+        }
+        $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+        $buffer setPlacementStatus PLACED
+        utl::report "Clock: [llength $gates] SRAM gates on [$buffer getName], driven by [$above getName] above $net_name"
+        incr shared_index
+    }
+}
 global_connect
 detailed_placement
 
