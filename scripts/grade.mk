@@ -81,15 +81,20 @@ GRADE_HANDOFF = VIEWS_DIR=$(GRADE_VIEWS_DIR) FINAL_DEF=$(GRADE_RESULTS)/6_final.
     SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) HANDOFF_DIR=$(GRADE_DIR)/handoff ABSTRACT_CASES_DIR=$(GRADE_DIR)/checks/check_abstract \
     FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) LIBERTY_BUDGET_FLAGS=--from-arrival
 
-.PHONY: grade-signoff grade-own-checks grade-power-figures grade-handoff-checks grade-update-views
+.PHONY: grade-signoff grade-own-checks grade-power-figures grade-handoff-checks grade-update-views grade-spare-cells
+GRADE_CHECKS ?= grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks
 grade-signoff: $(GRADE_DESIGN) $(FINAL_GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory grade-final grade-views || exit 1; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
-	for check in grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks; do \
+	for check in $(GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# spare cells of the final layout, for a grade that carries them
+grade-spare-cells:
+	$(MAKE) --no-print-directory spare-cells-check SPARE_DEF=$(GRADE_RESULTS)/6_final.def SPARE_NETLIST=$(GRADE_RESULTS)/6_final.v
 
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_CHECKS)

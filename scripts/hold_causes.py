@@ -15,7 +15,11 @@ sys.path.insert(0, SCRIPTS)
 
 import netlist as netlist_reader  # noqa: E402
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+# hold cells of the repair, and the low-power variant's operand delay branch buffers
+# (flow/operand_delay_branches.tcl), which give the entries' write paths their hold delay
+HOLD_NAME = re.compile(r"^(hold|operand_branch_)\d+$")
+# spare cells (flow/spare_cells.tcl), whose inputs and clock pins are tied, are on no path or tree
+SPARE_PREFIX = "spare_"
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 TREE_CELL = re.compile(r"^(BUF|CKINV|INV)")
@@ -120,6 +124,8 @@ class Design:
     def kind(self, name):
         if name is None:
             return "port"
+        if name.startswith(SPARE_PREFIX):
+            return "spare"
         master = self.master[name]
         if master in self.blocks:
             return "sram"
@@ -526,7 +532,8 @@ def analyse(arguments):
         raise Failure(f"missing input: {', '.join(missing)}")
 
     design = Design(arguments.netlist, arguments.lef)
-    holds = sorted((name for name in design.master if HOLD_NAME.match(name)), key=lambda text: int(text[4:]))
+    holds = sorted((name for name in design.master if HOLD_NAME.match(name)),
+                   key=lambda text: (HOLD_NAME.match(text).group(1), int(text[len(HOLD_NAME.match(text).group(1)):])))
     if not holds:
         raise Failure(f"{arguments.netlist} has no hold cells (hold<N>)")
     placed = count_def_holds(arguments.def_path)

@@ -13,7 +13,8 @@ LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_N
     FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
     PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl" \
     CTS_HOOKS="flow/low_power_cts.tcl flow/clock_gate_groups.tcl" \
-    GRT_HOOKS=flow/low_power_global_route.tcl
+    GRT_HOOKS=flow/low_power_global_route.tcl \
+    GRADE_CHECKS="grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks grade-spare-cells"
 
 lp-%:
 	$(LP_MAKE) grade-$*
