@@ -104,9 +104,9 @@ early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
 # sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database, then
-# of the 1.25 GHz grade from its own synthesis, each followed by the project's own checks
-# Release 2.1 takes release 2.0's place here once its sources and hooks are complete; until then
-# make lp-signoff cannot build it.
+# of the 1.25 GHz grade's low-power variant (release 2.1) from its own synthesis, each followed by
+# the project's own checks; release 2.0, which release 2.1 replaces, has its views rebuilt and
+# compared with the committed ones
 # Everything runs whatever the verdicts, and the target fails if anything fails. The release run
 # is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
 SIGNOFF_FLAGS ?=
@@ -118,7 +118,8 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) power-figures power-figures-cases || status=1; \
 	$(MAKE) handoff-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) grade-views-check || status=1; \
 	exit $$status
 
 include tools/tools.mk
