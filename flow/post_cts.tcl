@@ -124,7 +124,7 @@ if {[info exists ::env(SRAM_CLOCK_SHARED_BUFFER)] && [dict size $::sram_clock_ga
         set above [[[$parent getInst] findITerm A] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_SHARED_BUFFER)] \
             "sram_clock_shared_$shared_index"]
-        set shared_net [odb::dbNet_create $block "sram_clock_shared_$shared_index"]
+        set shared_net [odb::dbNet_create $block "sram_clock_shared_net_$shared_index"]
         $shared_net setSigType CLOCK
         [$buffer findITerm A] connect $above
         [$buffer findITerm Y] connect $shared_net
