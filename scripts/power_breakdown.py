@@ -31,7 +31,10 @@ UNITS = [
 ]
 LOOP = "loop control"
 TOP = "top level and other"
-UNIT_ORDER = [name for name, _ in UNITS] + [LOOP, TOP]
+# spare cells (flow/spare_cells.tcl): tied inputs, no loads
+SPARE = "spare cells"
+SPARE_PREFIX = "spare_"
+UNIT_ORDER = [name for name, _ in UNITS] + [LOOP, TOP, SPARE]
 LANES = ["0", "1", "top"]
 KINDS = ["register clock pins", "register data", "combinational logic", "clock buffers", "clock gates", "hold cells"]
 LANE_NAME = re.compile(r"^(?:g_lane(\d+)\.)?u_lane(\d+)\.(.*)$")
@@ -44,6 +47,8 @@ class Failure(Exception):
 def unit_of(name):
     """(unit, lane) that an instance's own name gives, or None."""
     name = name.lstrip("\\")
+    if name.startswith(SPARE_PREFIX):
+        return SPARE, "top"
     match = LANE_NAME.match(name)
     if not match:
         return None if "." in name.split("$")[0] else (TOP, "top")

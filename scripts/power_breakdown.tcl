@@ -77,7 +77,8 @@ foreach inst [get_cells *] {
     set name [get_full_name $inst]
     set pins [get_pins -of_objects $inst]
     if {$kind eq "logic"} {
-        if {[string match hold* $name]} {
+        # hold cells of the repair, and the low-power variant's operand delay branch buffers
+        if {[string match hold* $name] || [string match operand_branch_* $name]} {
             set kind hold
         } else {
             foreach pin $pins {
