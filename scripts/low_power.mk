@@ -7,7 +7,8 @@
 LP := 1250mhz_low_power
 LP_DIR := build/grade/$(LP)
 LP_RESULTS := $(LP_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
-LP_DRC_SEEDS ?= 2 3 4 5
+# the seeds of release 1.1's draws, whose windows depend on the seed and the die alone
+LP_DRC_SEEDS ?= $(ECO_DRC_SEEDS)
 LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_NAME=lp_drc \
     GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)" \
     FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
