@@ -33,6 +33,24 @@ tania_xeq_1250mhz,setup_slack_ns,0.01672
 tania_xeq_1250mhz,synth_cells,46962
 tania_xeq_1250mhz,timed_endpoints,51392
 tania_xeq_1250mhz,wire_length_um,382642
+tania_xeq_1250mhz_low_power,bench_idle_end_ns,2855
+tania_xeq_1250mhz_low_power,bench_idle_start_ns,128
+tania_xeq_1250mhz_low_power,bench_partial_end_ns,7570
+tania_xeq_1250mhz_low_power,bench_partial_start_ns,127
+tania_xeq_1250mhz_low_power,bench_wells_per_kcycle,957
+tania_xeq_1250mhz_low_power,cell_area_um2,8902.52
+tania_xeq_1250mhz_low_power,core_area_um2,29773.3
+tania_xeq_1250mhz_low_power,die_area_um2,31627.2
+tania_xeq_1250mhz_low_power,excepted_endpoints,0
+tania_xeq_1250mhz_low_power,exceptions,2
+tania_xeq_1250mhz_low_power,hold_slack_ns,0.008279
+tania_xeq_1250mhz_low_power,period_ns,0.8
+tania_xeq_1250mhz_low_power,power_mw,70.0602
+tania_xeq_1250mhz_low_power,setup_slack_ns,0.019448
+tania_xeq_1250mhz_low_power,stdcell_power_mw,33.4058
+tania_xeq_1250mhz_low_power,synth_cells,47016
+tania_xeq_1250mhz_low_power,timed_endpoints,51432
+tania_xeq_1250mhz_low_power,wire_length_um,395754
 tania_xeq_sram_clock_gating,bench_idle_end_ns,2855
 tania_xeq_sram_clock_gating,bench_idle_start_ns,128
 tania_xeq_sram_clock_gating,bench_partial_end_ns,7570
