@@ -92,7 +92,8 @@ foreach inst [get_cells *] {
     puts $out "INST $name $cell_name $kind $internal $switching $leakage"
     foreach pin $pins {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
+        # an output left open (a spare cell's) has no net
+        if {$net eq "" || $net eq "NULL"} {
             set net -
         } else {
             set net [get_full_name $net]
