@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time, also before any run, on the
 ordering rules. The release 1.1 ECO (rows E1 to E4) was reviewed once before
 its scripts were written, with the released project at hand, and so was the
-1.25 GHz grade of release 2.0 (rows G1 to G6). Each row gives the failing case, its severity, the change to
+1.25 GHz grade of release 2.0 (rows G1 to G6) and its low-power variant,
+release 2.1 (rows P1 to P5). Each row gives the failing case, its severity, the change to
 the specification or the reason for none, and the bench run or script that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -225,3 +226,57 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        release 1.0's final DEF and the starting utilization at most 58%.
      - ``make grade-check-layout`` (52.45%, run ``grade-1``) and its bad case,
        ``make grade-check-layout-cases`` in CI
+   * - P1
+     - Each of the operand delay's five write-once entries is written straight
+       from stage 1, behind a gate other than stage 1's: 1,790 bare
+       register-to-register paths with the hold exposure of the shift stages,
+       and the select adds 700 to 1,100 cells, so the hold and cell targets
+       could not both be met by the operand delay alone.
+     - serious
+     - Each stage-1 bit reaches the entries through one HB1xp67 of its own
+       (``flow/operand_delay_branches.tcl``, 358 buffers, kept from removal and
+       counted with the hold cells). Stage 1's, the entries' and stage 7's
+       gates hang on one tree buffer with the lane's head gate
+       (``flow/clock_gate_groups.tcl``), and so do the window's gates and the
+       configuration's and banks' gates.
+     - Hold cells by cause (``make hold-causes``) and placed cells with the
+       spares apart, beside release 2.0's, in the run record
+       (``runs/grade_low_power.rst``, runs ``lp-trial-1`` and ``lp-1``)
+   * - P2
+     - Stage 1 starts the grade's worst setup path (into an L2 product, +3.9 ps
+       at placement); five more loads a bit would slow it by 10 to 25 ps at
+       SS.
+     - minor
+     - The branch buffer of P1 is stage 1's only new load.
+     - ``make lp-slack SLACK_STAGE=3_place`` beside ``make grade-slack``: the
+       branch buffers did not hold the L2 class at release 2.0's slack at
+       placement (-21.9 ps against +3.9 ps, and L8 -49.8 ps against
+       +25.6 ps). The repair after the tree closed both, and sign-off's setup
+       at SS is +16.7 ps (run ``lp-1``).
+   * - P3
+     - A pointer stepped on a flush's empty drain steps would land pending
+       updates early.
+     - minor
+     - The pointer moves only when a well enters (``entry``), as the shift
+       did.
+     - ``test=readback`` (a flush with nine updates pending mid-run, and the
+       final flush) and ``test=random`` (random flushes), bit-exact against
+       the model, in sign-off's bench and in ``make lp-bench-checks``; the
+       sequential proof below
+   * - P4
+     - Stage 7 and the entries are not reset, so a proof from reset that
+       compares every output in every cycle fails on a correct unit.
+     - minor
+     - The proof compares ``window`` and ``update_valid`` in every cycle and
+       the update outputs only while ``update_valid`` is 1. Stage 1 is not
+       reset either, so ``window`` is compared from the first well's entry on;
+       that is a narrower claim than the plan's "every cycle".
+     - ``make operand-delay-proof`` (k-induction, depth 16) and ``make
+       operand-delay-proof-cases`` (four and six entries each fail with a
+       counterexample), both in CI
+   * - P5
+     - Release 2.0's restructured filter and L8 term cost 7,375 cells, more
+       than the placed-cell budget allows.
+     - minor
+     - Not a lever of release 2.1.
+     - None needed

@@ -478,3 +478,105 @@ analysis takes 2.85 and 4.55 mW per macro, and the drop is 1.48%.
 ``make grade-update-views`` copies the release 2.0 views after a change, and
 the grade's sign-off configuration, ``signoff/tania_xeq_1250mhz.toml``, holds
 the committed copies equal to the rebuilt ones.
+
+Release 2.1 (1.25 GHz, low power)
+---------------------------------
+
+Release 2.1 is release 2.0 with its power and hold cells cut and spare cells
+added. It takes release 2.0's place on the chip with the same function,
+clock, constraints, outline, pins, pin order, M7 reservation and supply
+straps, held by ``[frozen]`` against release 1.0's final DEF and by ``make
+lp-handoff-checks``, which compares the abstract's pins and size with release
+1.0's. Everything inside is synthesized, placed and routed anew (run
+``lp-1``). The chip sees these differences from release 2.0.
+
+* The clock reaches the registers later, because the tree is deeper (the
+  project's SRAM clock report, mode ``func``):
+
+  .. list-table:: Register clock arrival, ps (run ``lp-1``; release 2.0 in brackets)
+     :header-rows: 1
+
+     * - Corner
+       - Mean
+       - Minimum
+       - Maximum
+     * - SS
+       - 325.1 (290.2)
+       - 307.3 (280.3)
+       - 349.4 (318.6)
+     * - FF
+       - 189.3 (178.1)
+       - 174.3 (170.8)
+       - 202.7 (190.6)
+
+  The port budgets count from the mean arrival, so the chip's tree must
+  balance the block's clock pin by about 35 ps more insertion than for
+  release 2.0. Counted from the mean arrival, the SS model meets every port
+  budget with 3.3 ps left at ``m1_axis_tready`` (release 2.0: 7.0 ps at
+  ``m0_axis_tready``).
+* Hold inside the block is +8.3 ps at FF and +25.3 ps at SS, setup +19.4 ps
+  at SS. With the 4 to 6 ps that flat chip timing may take at FF, about 2 to
+  4 ps would remain.
+* The SRAM macros are clocked 53 to 92 ps before the register mean at SS
+  (release 2.0: 28 ps before to 12 ps after), which the SRAM input
+  hold gains; each macro's input hold and gate enable setup are met at SS and
+  FF (``make lp-sram-clocks``).
+* 504 spare cells in 42 clusters (INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2,
+  OR2x2, AOI21x1, OAI21x1, XOR2x1, TIELOx1 and two DFFHQNx1 each) are placed
+  over both lanes' logic, denser beside the configuration, bank and output
+  port logic, for fixes by metal-only ECO. Their inputs and the flops'
+  clock and data pins are tied low; they are named ``spare_c<N>_<kind>``,
+  are on no scan chain, and are counted apart in the scan, gating and cell
+  figures.
+
+.. list-table:: Release 2.1 power at 1.25 GHz, one block, mW (run ``lp-1``)
+   :header-rows: 1
+
+   * - Load
+     - Total (estimate)
+     - SRAMs (estimate)
+     - Standard cells
+     - Clock
+     - Release 2.0 standard cells
+   * - Full (``test=workload``)
+     - 43.82
+     - 10.43
+     - 33.39
+     - 6.04
+     - 38.43
+   * - Idle (``test=idle``)
+     - 3.82
+     - 1.32
+     - 2.50
+     - 1.21
+     - 3.00
+   * - Partial (``test=partial``)
+     - 13.06
+     - 3.66
+     - 9.40
+     - 2.34
+     - 11.07
+
+The four blocks draw 175.3 mW at full load, 15.3 mW idle and 52.2 mW at
+partial load. The SRAM parts rest on the typical-only models. The drop is
+1.32% (estimate).
+
+.. list-table:: Release 2.1 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/grade/1250mhz_low_power/views/``
+     - ``make lp-views``
+   * - LEF abstract
+     - ``views/release_2.1/tania_xeq.lef`` (committed)
+     - ``make lp-views``, checked by ``make lp-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``, 800 ps
+     - ``views/release_2.1/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make lp-views``, checked by ``make lp-handoff-checks``
+
+``make lp-update-views`` copies the release 2.1 views after a change, and
+``signoff/tania_xeq_1250mhz_low_power.toml`` holds the committed copies equal
+to the rebuilt ones.
