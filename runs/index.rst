@@ -328,3 +328,61 @@ draws on release 1.1.
      - 0
      - -
      - :doc:`eco_drc_draws`
+   * - lp-trial-1
+     - ``c8fe6ee``
+     - release 2.1's first build to GDS and views, sign-off: SIGNOFF FAIL on
+       port register skew (42.9 ps at SS, limit 40); the views and the
+       record were not yet written; power 33.36 mW standard cells
+     - +16.7 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 16,384
+     - :doc:`grade_low_power`
+   * - lp-tree-trials
+     - placed database of ``lp-trial-1``, flow of ``545eff9`` and settings
+       named in the record
+     - nine trials of the tree stage alone (t1 to t9)
+     - +1.9 to +18.5 (after the tree)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_low_power`
+   * - lp-trial-2
+     - ``545eff9``
+     - release 2.1 with t8's tree to GDS and views, sign-off: SIGNOFF FAIL,
+       the shared SRAM clock buffer and its net had one name, which the
+       extracted SPEF could not tell apart
+     - +14.9 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`grade_low_power`
+   * - lp-1
+     - ``afe7acd``
+     - release 2.1 to GDS and views, sign-off with ``--record``: SIGNOFF
+       PASS; own, layout, SRAM clock, spare and hand-off checks pass; power
+       43.82, 3.82 and 13.06 mW (estimates), 33.39 mW standard cells
+     - +19.4 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`grade_low_power`
+   * - lp-drc-draws-1
+     - layout of ``lp-1``
+     - DRC alone on release 2.1, release 1.1's 14 seeds; every draw clean;
+       229 of 330 windows checked with the default draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`grade_low_power`
