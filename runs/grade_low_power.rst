@@ -78,7 +78,7 @@ counterexample at step 15. The equivalence tool stopped undecided on this
 change (``tools/README.rst``).
 
 Placement and the first build (run ``lp-trial-1``)
--------------------------------------------------
+--------------------------------------------------
 
 The first build carried every lever: the branch buffers, the spares, the
 gate groups each on a new tree buffer one level above the first gate's
@@ -447,35 +447,50 @@ every port budget counted from the mean arrival, with 3.3 ps left at
 DRC windows (run ``lp-drc-draws-1``)
 ------------------------------------
 
-``make -j 3 lp-drc-draws`` ran sign-off's DRC alone on ``lp-1``'s GDS with
-release 1.1's 14 seeds (2, 20, 21, 22, 23, 24, 3, 19, 31, 10, 32, 8, 33,
-18), each draw in a folder of its own. Every draw was clean (0 violations;
-the stock markers are in rules that stock blocks break too). ``make
-lp-drc-coverage`` read the windows of these draws and of sign-off's default
-draw:
+``make -j 3 lp-drc-draws`` first ran sign-off's DRC alone on ``lp-1``'s GDS
+with release 1.1's 14 seeds (2, 20, 21, 22, 23, 24, 3, 19, 31, 10, 32, 8, 33,
+18), each draw in a folder of its own. With sign-off's default draw they
+checked 229 windows, where the same seeds had checked 240 on release 1.1, so
+the sample depends on the layout as well as the seed.
+
+Each seed from 1 to 40 not yet drawn (26 seeds) was then probed on this GDS
+as for release 1.1 (``runs/eco_drc_draws.rst``): its draw was started, its
+66 clips placed with ``scripts/drc_windows.py``'s ``window_of`` once written,
+and the draw stopped. A probe checks nothing. Seeds were then kept greedily by
+the windows they added: 12, 39, 14, 30, 9, 25, 13, 36, 15, 16 and 40 (6, 3,
+3, 3 and then 2 each); six more seeds would have added one window each and
+were not run. The eleven ran in full (``make -j 4 lp-drc-draws``, three
+threads each, about 19 minutes a round of four), and added the 29 windows
+that their probes had predicted, seed by seed. ``LP_DRC_SEEDS`` now holds all 25 seeds.
+
+Every draw was clean (0 violations; the stock markers are in rules that
+stock blocks break too). ``make lp-drc-coverage`` read the windows of the 25
+draws and of sign-off's default draw:
 
 .. code-block:: text
 
    map, north row first (digit: draws that checked the window, 9 for nine or more; unchecked: m at least half under a macro, . otherwise):
-     1m14133m..116mmm......
-     .1m3m11m1.1372m111...1
-     .mm4m1.m.77992mm163.33
-     .m13mm2m184991mm656444
-     ..13225m5646811m246357
-     .348773574738466896545
-     ..2335576768699357781.
-     1.....443416354695842.
-     2..25264564578597551..
-     .39557444498893448375.
-     .3162323343881mm298683
-     11m3m1.m5649811m48736.
-     1mm9mm.m2669711m23413.
-     .mm3mm.m.13561m12.1...
-     .mm2112m...11mm1.111..
-   covered 229 of 330 windows (69.4%) in 15 draws, at least; 0 clips left unplaced
-   macros: 8 placed; 76 windows at least half under one, 30 of them checked; 46 of the 101 unchecked windows are at least half under one
+     1117133m..11911m......
+     .1m6m12m113392m111...1
+     .116121m.99993mm386364
+     .m17mm3m498992mm899676
+     111624817989911m779988
+     1469999999999789999797
+     1.33888999999996999931
+     2.....469639598899973.
+     2.15859598688999999112
+     .699999657999998896992
+     15196773498992mm299994
+     2118m1.m8989941m699791
+     1m19mm1m3899911m567151
+     .1m7mm.m123791m12.1..1
+     1mm4113m...22mm1.111..
+   covered 258 of 330 windows (78.2%) in 26 draws, at least; 0 clips left unplaced
+   macros: 8 placed; 76 windows at least half under one, 40 of them checked; 36 of the 72 unchecked windows are at least half under one
 
-The same seeds drew 240 windows on release 1.1, so the draw also depends on
-the layout. 101 windows are not checked, so the plan's "every window" is
-not met for release 2.1: 46 of them lie at least half under a macro, and
-the map shows where the other 55 lie. More seeds were not probed.
+72 windows are not checked, so the plan's "every window" is not met for
+release 2.1. 36 of them lie at least half under a macro. Six of the 72 were
+drawn by the probe of a seed that was not run (one each: seeds 35, 26, 6, 4,
+28 and 34); the other 66 were drawn by no seed from 1 to 40 nor by the
+default draw. Release 1.1 was not drawn again
+in this session: its 240 of 330 stand (``eco-drc-draws-2``).

@@ -377,8 +377,9 @@ draws on release 1.1.
      - :doc:`grade_low_power`
    * - lp-drc-draws-1
      - layout of ``lp-1``
-     - DRC alone on release 2.1, release 1.1's 14 seeds; every draw clean;
-       229 of 330 windows checked with the default draw
+     - DRC alone on release 2.1, release 1.1's 14 seeds and 11 more kept
+       from 26 probed; every draw clean; 258 of 330 windows checked with the
+       default draw
      - -
      - -
      - -

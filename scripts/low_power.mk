@@ -7,8 +7,9 @@
 LP := 1250mhz_low_power
 LP_DIR := build/grade/$(LP)
 LP_RESULTS := $(LP_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
-# the seeds of release 1.1's draws, whose windows depend on the seed and the die alone
-LP_DRC_SEEDS ?= $(ECO_DRC_SEEDS)
+# release 1.1's fourteen seeds, then eleven more chosen from probes of seeds 1 to 40 on release
+# 2.1's GDS by the windows they add (runs/grade_low_power.rst)
+LP_DRC_SEEDS ?= $(ECO_DRC_SEEDS) 12 39 14 30 9 25 13 36 15 16 40
 LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_NAME=lp_drc \
     GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)" \
     FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \

@@ -115,7 +115,7 @@ setup +19.4 ps at SS (+16.7). It has not had its release run yet.
 | Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | 28.8% (11.07 of 38.43 mW) | 28.2% (9.40 of 33.39 mW) | own check |
 | Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | the same chains, shifted in simulation | 12,307 flops in 8 chains of 1,538 and 1,539, shifted in simulation (spare flops apart) | own check |
 | Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | clean on the RTL and the grade's netlist | clean on the RTL and the variant's netlist | own check |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 14 seeded draws; all 24 windows that hold an ECO change checked, 240 of 330 in all | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | 0 violations in the default draw and 14 seeded draws; 229 of 330 windows checked | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` and `-2` (`runs/eco_drc_draws.rst`), `grade-1`, `grade-drc-draws-1`, `lp-1`, `lp-drc-draws-1` (`runs/grade_low_power.rst`) |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 14 seeded draws; all 24 windows that hold an ECO change checked, 240 of 330 in all | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | 0 violations in the default draw and 25 seeded draws; 258 of 330 windows checked | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` and `-2` (`runs/eco_drc_draws.rst`), `grade-1`, `grade-drc-draws-1`, `lp-1`, `lp-drc-draws-1` (`runs/grade_low_power.rst`) |
 
 Release 1.1's own targets (run `eco-1`; power per block at TT with the
 sign-off parasitics, `make eco-power-figures`):
@@ -388,10 +388,10 @@ Open or not done:
 - Release 2.1 has not had its release run (`make signoff
   SIGNOFF_FLAGS=--release` in a fresh clone), which now signs it off in
   release 2.0's place.
-- Release 2.1's layout was checked in sign-off's default draw and 14 seeded
-  draws (release 1.1's seeds), all clean, 229 of the 330 windows; 101 were
-  never drawn, 46 of them at least half under a macro (`make
-  lp-drc-coverage`, run `lp-drc-draws-1`).
+- Release 2.1's layout was checked in sign-off's default draw and 25 seeded
+  draws, all clean, 258 of the 330 windows; 72 were never drawn, 36 of them
+  at least half under a macro, and 66 were drawn by no seed from 1 to 40
+  (`make lp-drc-coverage`, run `lp-drc-draws-1`).
 - Release 2.1's sequential proof compares `window` only from the first
   well's entry on, since stage 1 is reset in neither unit; the equivalence
   tool stopped undecided on this change.
