@@ -163,3 +163,10 @@ build/signoff/$(GRADE_DRC_NAME)_%/report.json: $(GRADE_RESULTS)/6_final.gds
 grade-drc-coverage: grade-drc-draws
 	$(DRC_WINDOWS) --def $(GRADE_RESULTS)/6_final.def $(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
 	    $(GRADE_SIGNOFF_RUN) $(GRADE_DRC_DRAW_DIRS)
+
+# the same over the whole die: fails while any window is unchecked and lists each one, those at
+# least half under a macro apart
+.PHONY: grade-drc-all-coverage
+grade-drc-all-coverage: grade-drc-draws
+	@$(call drc_all_coverage,$(GRADE_RESULTS)/6_final.def,$(addprefix --macro-lef ,$(DRC_MACRO_LEFS)) \
+	    $(GRADE_SIGNOFF_RUN) $(GRADE_DRC_DRAW_DIRS),build/signoff/$(GRADE_DRC_NAME)_all_coverage.txt)
