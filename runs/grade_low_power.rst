@@ -399,10 +399,35 @@ brackets). Both counts leave out delay cells that the repair named otherwise
 
 The cells between and within units grew. Most hold cells (1,930) sit between
 registers on different gates, where the 5% derate turns a median skew of
-1.4 ps into 15.3 ps of effective skew at FF. Why these two classes grew
-against release 2.0 was not traced further. On this layout's final parasitics about 896 of the 2,387 are
-needed to keep the repair's 10 ps margin; the rest are the repair's margin
-on estimated parasitics.
+1.4 ps into 15.3 ps of effective skew at FF. On this layout's final
+parasitics about 896 of the 2,387 are needed to keep the repair's 10 ps
+margin; the rest are the repair's margin on estimated parasitics.
+
+Where the two classes grew was read from the launch and capture unit table
+of both reports (``make hold-causes`` on release 2.0's layout and on
+``lp-1``'s; cells, then median skew at FF, release 2.0 in brackets):
+
+* Into the window. Line buffers to window: 187 cells at +15.4 ps (42 at
+  +5.0); row tracker to window: 109 at +11.5 ps (48 at +6.1). The window
+  group hangs the window's gates on the first one's tree buffer, and the
+  window's registers are now clocked later than the line buffers and the row
+  tracker that feed them. Inside the window the same group cut the cells
+  from 349 to 145.
+* Out of the window. Window to the lane's top-level registers: 235 cells
+  at +1.2 ps (28 at -1.6). The median skew hardly moved, so the skew alone
+  does not explain the rise, and the paths were not read one by one.
+* Within the LMS update: 203 cells at -3.7 ps (36 at +0.8); within the
+  filter: 98 at +4.1 ps (25 at +1.8). These units have no gate group.
+  The likely cause is the leaves of up to 30 sinks within 45 um, where
+  release 2.0 had the tree builder's defaults: pairs sit on other leaves
+  more often. No trial with release 2.0's leaf settings tested this.
+* Falls, against these: configuration to coefficient banks from 169 cells
+  to none (the configuration group), and the SRAM inputs from 500 to 144.
+
+So the window group moved hold cells from inside the window to its inputs,
+and did not remove them. A group that also held the line buffers' and
+the row tracker's gates might take them away, but it would move the skew to
+the line buffers' own inputs. That was not tried.
 
 Spare cells
 ~~~~~~~~~~~
