@@ -212,6 +212,57 @@ it halved the skew and gave the fewest hold cells with the most setup
 margin. t9's larger buffer saved 80 more hold cells but left 8 ps less setup,
 so t8 was taken (``flow/post_cts.tcl``, ``SRAM_CLOCK_SHARED_BUFFER``).
 
+The tree settings' power was read afterwards (run ``lp-tree-power``). Each
+trial's tree-stage database was written as DEF, and
+``scripts/stdcell_power.tcl`` ran on it in the open timer with placement
+parasitics from ``flow/set_rc.tcl``. The activity was ``lp-1``'s full-load bench run
+(``workload.design.saif``), which names the same registers and gates, and the
+constraints were the grade's. Figures are the report's Clock group (tree
+buffers and clock gates) in mW at TT, as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree settings
+     - Tree buffers (leaves)
+     - Clock group, mW
+     - Nets without activity
+   * - t1
+     - release 2.0's
+     - 542 (469)
+     - 6.352
+     - 4,736
+   * - t2
+     - variant's
+     - 1,040 (831)
+     - 6.324
+     - 2,172
+   * - t3
+     - release 2.0's buffers, variant's leaves
+     - 1,015 (784)
+     - 6.633
+     - 3,727
+   * - t8
+     - variant's, as built
+     - 1,040 (831)
+     - 6.376
+     - 488
+
+With the same hooks (t1 against t2), the variant's tree settings gain
+0.03 mW (0.4%) at the tree: about nothing, against the 0.2 to 0.8 mW
+expected. Smaller leaves mean almost twice the buffers, and that cancels
+the lighter root and the shorter leaf wires. Leaves of up to 30 sinks with
+release 2.0's buffer list (t3) cost 0.28 mW more than the stock tree, so
+keeping BUFx16f at the root only is what pays for the smaller leaves. The
+settings were kept for skew and hold, not power: against t1, t2 has 14.5 ps
+less skew at SS and 672 fewer hold cells. The count of nets without
+activity differs between trials (their repair and names differ from
+``lp-1``'s, t8's the least), and why was not read. So only the Clock group
+is compared, whose toggles come from the clock and the gates' enables; the
+other groups are not. The saving from 7.96 to 6.04 mW at sign-off
+is the operand delay's and the gate groups', as read by unit above.
+
 A build with t8's settings (run ``lp-trial-2``) then failed sign-off's
 parasitics, power and netlist checks because the shared buffer and its net
 had the same name, which the extracted SPEF cannot tell apart; its layout
@@ -356,7 +407,9 @@ together, so the split below reads the units, not a trial of each.
   and 758 leaves below the gates (3.54 mW against 4.57), with a median of 16
   sinks (17). The gated clocks' median activity is 0.15. Most of the saving
   is below the gates, where the operand delay now clocks three groups per
-  well in place of seven; the tree settings alone were not measured apart.
+  well in place of seven. The tree settings alone were measured apart
+  afterwards, on the tree trials' databases (below): they gained about
+  0.03 mW, not the 0.2 to 0.8 expected.
 - Hold cells: 2,387 against 3,582, by cause below. The gate groups saved
   about 560 at the tree stage (trials t4 and t7).
 - The filter's 0.55 mW drop is not a lever: its netlist is a new synthesis

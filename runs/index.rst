@@ -351,6 +351,16 @@ draws on release 1.1.
      - -
      - -
      - :doc:`grade_low_power`
+   * - lp-tree-power
+     - tree-stage databases of ``lp-tree-trials`` t1, t2, t3 and t8, activity of ``lp-1``
+     - clock power of the tree settings apart, placement parasitics (estimates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_low_power`
    * - lp-trial-2
      - ``545eff9``
      - release 2.1 with t8's tree to GDS and views, sign-off: SIGNOFF FAIL,
