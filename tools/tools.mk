@@ -42,8 +42,10 @@ $(CTS_DEF): $(CTS_INPUTS)
 	$(call export_stage,4_cts)
 
 # global routing with repair on its parasitics, and antenna repair
+# Only this stage's own results go first: the flow's clean_route also deletes the detailed route,
+# which a global route of unchanged content does not redo.
 $(GRT_DEF): $(GRT_INPUTS)
-	$(FLOW_MAKE) clean_route
+	rm -f $(FLOW_RESULTS)/5_1_grt.* $(FLOW_RESULTS)/route.guide
 	$(FLOW_MAKE) do-5_1_grt
 	$(call export_stage,5_1_grt)
 
