@@ -44,7 +44,8 @@ $(HASH_DIR)/settings-%.txt: FORCE
 FORCE:
 
 # stage inputs
-# A variant's own hook scripts, named on make's command line, count with its stages' inputs.
+# A variant's own hook scripts, which the grade's make names over its own folder, count with its
+# stages' inputs.
 FLOORPLAN_HOOKS ?=
 PLACE_HOOKS ?=
 CTS_HOOKS ?=

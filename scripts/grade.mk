@@ -17,8 +17,16 @@ GRADE_SDC := constraints/tania_xeq_$(GRADE_CLOCK).func.sdc
 GRADE_SHIFT_SDC := constraints/tania_xeq_$(GRADE_CLOCK).shift.sdc
 GRADE_FLOW_CONFIG := flow/grade_$(GRADE).mk
 GRADE_RESULTS := $(GRADE_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
+# A variant names its own hook scripts in GRADE_*_HOOKS, and only the make over its own folder counts
+# them with its stages' inputs: release 1.0's stages, which the variant's checks read, keep their own.
+GRADE_FLOORPLAN_HOOKS ?=
+GRADE_PLACE_HOOKS ?=
+GRADE_CTS_HOOKS ?=
+GRADE_GRT_HOOKS ?=
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) FLOW_SDC=$(GRADE_SDC) \
-    SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) POWER_SDC=$(GRADE_SDC)
+    SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) POWER_SDC=$(GRADE_SDC) \
+    FLOORPLAN_HOOKS="$(GRADE_FLOORPLAN_HOOKS)" PLACE_HOOKS="$(GRADE_PLACE_HOOKS)" CTS_HOOKS="$(GRADE_CTS_HOOKS)" \
+    GRT_HOOKS="$(GRADE_GRT_HOOKS)"
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_DESIGN)

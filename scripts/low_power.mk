@@ -12,10 +12,10 @@ LP_RESULTS := $(LP_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
 LP_DRC_SEEDS ?= $(ECO_DRC_SEEDS) 12 39 14 30 9 25 13 36 15 16 40
 LP_MAKE = $(MAKE) --no-print-directory GRADE=$(LP) GRADE_RELEASE=2.1 GRADE_DRC_NAME=lp_drc \
     GRADE_DRC_SEEDS="$(LP_DRC_SEEDS)" \
-    FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
-    PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl" \
-    CTS_HOOKS="flow/low_power_cts.tcl flow/clock_gate_groups.tcl" \
-    GRT_HOOKS=flow/low_power_global_route.tcl \
+    GRADE_FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
+    GRADE_PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl" \
+    GRADE_CTS_HOOKS="flow/low_power_cts.tcl flow/clock_gate_groups.tcl" \
+    GRADE_GRT_HOOKS=flow/low_power_global_route.tcl \
     GRADE_CHECKS="grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks grade-spare-cells"
 
 lp-%:
