@@ -488,7 +488,9 @@ clock, constraints, outline, pins, pin order, M7 reservation and supply
 straps, held by ``[frozen]`` against release 1.0's final DEF and by ``make
 lp-handoff-checks``, which compares the abstract's pins and size with release
 1.0's. Everything inside is synthesized, placed and routed anew (run
-``lp-1``). The chip sees these differences from release 2.0.
+``lp-1``). The release run (``release-6``, ``runs/release_6.rst``) rebuilt it
+from a fresh clone with the same figures, the same DEF and views, and a GDS
+with the same layout. The chip sees these differences from release 2.0.
 
 * The clock reaches the registers later, because the tree is deeper (the
   project's SRAM clock report, mode ``func``):

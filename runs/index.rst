@@ -397,3 +397,28 @@ draws on release 1.1.
      - 0
      - -
      - :doc:`grade_low_power`
+   * - release-6-stopped
+     - ``d586e8f``, clean clone
+     - make signoff with ``--release``: SIGNOFF PASS for releases 1.0 and
+       1.1, release 2.0's views equal; stopped in release 2.1's sign-off,
+       whose make rebuilt release 1.0's stages and lost its routed DEF
+     - +37.3 / +37.3 / - (sign-off)
+     - 0
+     - +7.9 / +8.1 / -
+     - 0
+     - 0
+     - 16,047 / 16,053 / -
+     - :doc:`release_6`
+   * - release-6
+     - ``18dafbc``, clean clone
+     - make signoff with ``--release``: SIGNOFF PASS for releases 1.0, 1.1
+       and 2.1, nothing open, every own, hand-off and spare cell check
+       passes, views of all four equal the committed ones, figures as in
+       ``release-5`` and ``lp-1``
+     - +37.3 / +37.3 / +19.4 (sign-off)
+     - 0
+     - +7.9 / +8.1 / +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,047 / 16,053 / 16,368
+     - :doc:`release_6`

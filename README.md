@@ -90,7 +90,15 @@ spare cell and hand-off check passing (run `lp-1`,
 `runs/grade_low_power.rst`): standard-cell power 33.39 mW at full load
 (release 2.0: 38.43), clock 6.04 mW (7.96), 2,387 hold cells (3,582), 53,340
 placed cells with the spares apart (53,704), hold +8.3 ps at FF (+6.7) and
-setup +19.4 ps at SS (+16.7). It has not had its release run yet.
+setup +19.4 ps at SS (+16.7). The release run, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit `18dafbc` with an empty
+home folder, rebuilt releases 1.0, 1.1 and 2.1, and all three gave `SIGNOFF
+PASS` with `--release` and nothing open. Every own, hand-off and spare cell
+check passed, and the views of all three and release 2.0's rebuilt views
+equal the committed ones. The run took 1 hour 37 minutes (run `release-6`,
+`runs/release_6.rst`), and release 2.1's figures equal `lp-1`'s. A first
+attempt at `d586e8f` stopped in release 2.1's sign-off, whose make rebuilt
+release 1.0's stages; the record gives the cause and the two fixes.
 
 ![Release 2.1 layout](doc/pictures/release_2.1.png)
 
@@ -340,8 +348,8 @@ two bad depths, release 2.0's power by unit and kind and its hold cells by
 cause, the branch buffers, clock gate groups, SRAM gate buffer, delay cells
 at global routing and tree settings, the spare cells and their check, its
 sign-off (`SIGNOFF PASS`, run `lp-1`), the own, spare and hand-off checks on
-its layout, every power, hold, cell and spare target of the plan, and its
-views.
+its layout, every power, hold, cell and spare target of the plan, its views,
+and the release run of releases 1.0, 1.1 and 2.1 (`release-6`).
 
 Open or not done:
 
@@ -385,9 +393,6 @@ Open or not done:
   arrival, as the constraints do, every port is within budget.
 - The restructured filter and L8 term of release 2.0's placement trial
   (`grades/1250mhz/trials/`) were not taken past placement.
-- Release 2.1 has not had its release run (`make signoff
-  SIGNOFF_FLAGS=--release` in a fresh clone), which now signs it off in
-  release 2.0's place.
 - Release 2.1's layout was checked in sign-off's default draw and 25 seeded
   draws, all clean, 258 of the 330 windows; 72 were never drawn, 36 of them
   at least half under a macro, and 66 were drawn by no seed from 1 to 40
