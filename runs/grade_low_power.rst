@@ -566,9 +566,59 @@ draws and of sign-off's default draw:
    covered 258 of 330 windows (78.2%) in 26 draws, at least; 0 clips left unplaced
    macros: 8 placed; 76 windows at least half under one, 40 of them checked; 36 of the 72 unchecked windows are at least half under one
 
-72 windows are not checked, so the plan's "every window" is not met for
-release 2.1. 36 of them lie at least half under a macro. Six of the 72 were
-drawn by the probe of a seed that was not run (one each: seeds 35, 26, 6, 4,
-28 and 34); the other 66 were drawn by no seed from 1 to 40 nor by the
-default draw. Release 1.1 was not drawn again
-in this session: its 240 of 330 stand (``eco-drc-draws-2``).
+After these 25 draws, 72 windows were unchecked, 36 of them at least half
+under a macro.
+
+More draws (run ``lp-drc-draws-2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 41 to 80 were probed on the same GDS, one at a time, in the same way
+(about 80 s each). Of the 72 unchecked windows, the probes of seeds 1 to 80
+drew 29. The six seeds from 1 to 40 that each drew one (35, 26, 6, 4, 28 and
+34) and the 16 from 41 to 80 kept greedily (53, 49, 55, 56, 65 and 71, then
+41, 43, 51, 59, 61, 66, 67, 68, 72 and 73) ran in full. They ran one to
+three at a time, three threads each, beside the release run, about 15
+minutes a draw. Each draw added the windows its probe had predicted: one
+each for the first six, 3 for seed 53, 2 each for the next five, and one
+each for the rest. All 22 were clean (0 violations; 28,884 to 31,885 stock
+markers a draw, in the rules that stock blocks break too). ``LP_DRC_SEEDS``
+now holds all 47 seeds, and ``make lp-drc-all-coverage``
+(``grade-drc-all-coverage``, added for this) read the 47 draws and sign-off's
+default draw:
+
+.. code-block:: text
+
+   map, north row first (digit: draws that checked the window, 9 for nine or more; unchecked: m at least half under a macro, . otherwise):
+     1229134m..219311...1.1
+     1219122m124594m21111.1
+     1219131m.99993mm699997
+     .m19115m9999961m999999
+     126968919999942m999999
+     2799999999999999999999
+     1157999999999999999971
+     2....26999899999999951
+     3.69999999999999999323
+     1999999999999999999993
+     46499895799996m1699994
+     2119m11m9999951m999991
+     3119111m5999921m689392
+     11m9m121127991m14.1.22
+     21m9125m...36111.111..
+   covered 287 of 330 windows (87.0%) in 48 draws, at least; 0 clips left unplaced
+   macros: 8 placed; 76 windows at least half under one, 55 of them checked; 21 of the 43 unchecked windows are at least half under one
+   FAIL 43 windows never checked, first [(0, 11), (1, 6), (1, 7), (1, 11), (2, 0), (2, 1), (2, 7), (3, 7)]
+   unchecked, at least half under a macro: (1, 11) (2, 0) (2, 1) (4, 1) (4, 3) (7, 0) (7, 2) (7, 3) (7, 11) (7, 12) (7, 13) (7, 14) (14, 1) (14, 4) (14, 12) (14, 13) (15, 2) (15, 3) (15, 10) (15, 11) (15, 12)
+   unchecked, not under a macro: (0, 11) (1, 6) (1, 7) (2, 7) (3, 7) (4, 7) (8, 0) (8, 12) (8, 14) (9, 0) (9, 14) (10, 0) (16, 0) (16, 14) (17, 1) (17, 14) (18, 14) (19, 1) (20, 0) (20, 13) (20, 14) (21, 0)
+
+What was not checked: 43 of release 2.1's 330 windows, each listed above. They are
+unchecked for one reason: no probe of seeds 1 to 80, and not the default
+draw, drew them, so no seed known here checks them. Every window that a
+probe drew has now been checked. Of the 43, 21 lie at least half under an
+SRAM macro. The other 22 lie on or next to the die's edge rows and
+columns, except (8, 12) and the five windows (1, 6), (1, 7), (2, 7), (3, 7)
+and (4, 7). None was shown to be out of the sampler's reach. Seeds 41 to 80
+drew 23 of the 66 windows that seeds 1 to 40 had never drawn, so the rest,
+which 80 probes missed, are rarer still. They would take well over 100 more
+probes and about one full draw a window. That was not started. So the plan's "every window" is not met for release 2.1, and each
+unchecked window is listed with this reason. The stock markers were not
+compared window by window between draws.

@@ -397,6 +397,18 @@ draws on release 1.1.
      - 0
      - -
      - :doc:`grade_low_power`
+   * - lp-drc-draws-2
+     - layout of ``lp-1``, the same as ``release-6``'s
+     - DRC alone on release 2.1, 22 more seeds kept from probes of seeds 1 to
+       80; every draw clean; 287 of 330 windows checked with the default
+       draw and the 47 seeds; 43 unchecked, each listed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`grade_low_power`
    * - release-6-stopped
      - ``d586e8f``, clean clone
      - make signoff with ``--release``: SIGNOFF PASS for releases 1.0 and
