@@ -540,3 +540,186 @@ What was not checked
   coverage was not reached.
 * The stock markers are not judged by sign-off and were not compared window
   by window with the earlier draws.
+
+More draws on the whole die (run ``eco-drc-draws-3``)
+-----------------------------------------------------
+
+Run ``eco-drc-draws-3`` reads release 1.1's layout again with more seeds,
+toward every one of the 330 windows.
+
+The layout is the one that run ``release-6-stopped`` rebuilt from a fresh
+clone (``runs/release_6.rst``). Its ECO folder was copied into this machine's
+build folder once written. KLayout's layout comparison found that GDS equal
+to the one that ``release-6`` rebuilt; the files differ only in their date
+stamps. The earlier draws' folders were not on this machine, so the map
+below adds the new draws to the map of ``eco-drc-draws-2``. To test that
+sum, three of the seeds that had run in full (2, 31 and 18) were probed on
+this GDS. Every window they drew is among the 240 checked before, and seeds
+31 and 18 drew each window that their full draws had added. So this GDS draws
+as the earlier one did.
+
+Every seed from 1 to 80 that had not run (66 seeds) was probed as before: its
+draw started, its 66 clips placed with ``scripts/drc_windows.py``'s
+``window_of`` once written, and the draw stopped, two probes side by side.
+The probes drew 51 of the 90 unchecked windows. Seeds were kept greedily by
+the windows they added, and all 31 of them ran in full. They ran two to four
+at a time, three threads each, beside the release run, about 15 minutes a
+draw::
+
+   make -j 2 -o build/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes2/6_final.gds \
+       eco-drc-draws ECO_DRC_SEEDS="41 47" DRC_THREADS=3
+
+and the same for the other pairs. The seeds, in the order kept, with the
+windows each added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows not checked before
+     - Windows so far
+   * - ``--seed 41``
+     - (0, 13) (1, 14) (2, 6) (5, 7)
+     - 244
+   * - ``--seed 47``
+     - (1, 5) (1, 8) (10, 1) (17, 13)
+     - 248
+   * - ``--seed 12``
+     - (2, 12) (8, 1) (21, 6)
+     - 251
+   * - ``--seed 48``
+     - (0, 11) (5, 1) (21, 1)
+     - 254
+   * - ``--seed 51``
+     - (1, 2) (1, 12) (13, 14)
+     - 257
+   * - ``--seed 65``
+     - (0, 5) (15, 4) (21, 2)
+     - 260
+   * - ``--seed 71``
+     - (0, 12) (2, 13) (5, 11)
+     - 263
+   * - ``--seed 14``
+     - (1, 1) (14, 14)
+     - 265
+   * - ``--seed 28``
+     - (13, 0) (20, 13)
+     - 267
+   * - ``--seed 44``
+     - (1, 0) (10, 13)
+     - 269
+   * - ``--seed 68``
+     - (4, 2) (20, 1)
+     - 271
+   * - ``--seed 4``
+     - (21, 7)
+     - 272
+   * - ``--seed 7``
+     - (20, 7)
+     - 273
+   * - ``--seed 13``
+     - (9, 13)
+     - 274
+   * - ``--seed 15``
+     - (2, 2)
+     - 275
+   * - ``--seed 30``
+     - (2, 3)
+     - 276
+   * - ``--seed 34``
+     - (7, 1)
+     - 277
+   * - ``--seed 35``
+     - (21, 14)
+     - 278
+   * - ``--seed 37``
+     - (0, 0)
+     - 279
+   * - ``--seed 45``
+     - (0, 1)
+     - 280
+   * - ``--seed 49``
+     - (14, 0)
+     - 281
+   * - ``--seed 52``
+     - (5, 13)
+     - 282
+   * - ``--seed 53``
+     - (4, 11)
+     - 283
+   * - ``--seed 55``
+     - (14, 11)
+     - 284
+   * - ``--seed 59``
+     - (19, 14)
+     - 285
+   * - ``--seed 61``
+     - (4, 13)
+     - 286
+   * - ``--seed 66``
+     - (19, 13)
+     - 287
+   * - ``--seed 67``
+     - (15, 14)
+     - 288
+   * - ``--seed 72``
+     - (5, 2)
+     - 289
+   * - ``--seed 75``
+     - (2, 0)
+     - 290
+   * - ``--seed 76``
+     - (1, 11)
+     - 291
+
+Every draw was clean (0 violations; 29,564 to 33,013 stock markers a draw, in the
+rules that stock blocks break too), and each added the windows its probe had
+predicted. ``ECO_DRC_SEEDS`` now holds the 14 earlier seeds and the 31 new
+ones. The map below is the map of ``eco-drc-draws-2`` with the new draws'
+windows added. It was written by a short script of this run that uses
+``scripts/drc_windows.py``'s window and macro functions, and was not
+committed. On a machine with all 45 seeds' folders, ``make
+eco-drc-all-coverage`` would print this map from the draws themselves, if
+the earlier seeds draw as the three probes above suggest. That was not run.
+
+.. code-block:: text
+
+   map, north row first (digit: draws that checked the window, 9 for nine or more; unchecked: m at least half under a macro, . otherwise):
+     11293191..319211...1.1
+     1319114m112494m211.112
+     1119245m.99994mm229993
+     1119118m99999411899999
+     954966939999923m999992
+     6599999999999999999952
+     .344999999999999999921
+     1....11999899999999911
+     2.15999999999999999992
+     1289999999999999999996
+     39696695899994m1699999
+     1217m15m9999942m999999
+     4119117m5999931m677693
+     11m9m351112993m24.1.12
+     1218129m...27111.111..
+   covered 291 of 330 windows, 240 before these draws
+   unchecked, at least half under a macro: (2, 1) (4, 1) (4, 3) (7, 0) (7, 2) (7, 3) (7, 11) (7, 12) (7, 13) (14, 1) (14, 4) (14, 12) (14, 13) (15, 2) (15, 3) (15, 10) (15, 12)
+   unchecked, not under a macro: (0, 8) (1, 6) (1, 7) (2, 7) (3, 7) (4, 7) (8, 0) (8, 12) (8, 14) (9, 0) (9, 14) (10, 0) (16, 0) (16, 14) (17, 1) (17, 14) (18, 13) (18, 14) (19, 1) (20, 0) (20, 14) (21, 0)
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* 39 of release 1.1's 330 windows, each listed above. They are
+  unchecked for one reason: no probe of seeds 1 to 80, no earlier full draw
+  and not the default draw drew them, so no seed known here checks them.
+  Every window that a probe drew has now been checked. 17 of them
+  lie at least half under an SRAM macro. The other 22 lie on or
+  next to the die's edge rows and columns, except (8, 12) and the five
+  windows (1, 6), (1, 7), (2, 7), (3, 7) and (4, 7). Release 2.1's
+  draws also left those six unchecked.
+* None was shown to be out of the sampler's reach. The rest would take well
+  over 100 more probes and about one full draw a window, and that was not
+  started. So the plan's "every window" is not met for release 1.1, and each
+  unchecked window is listed with this reason.
+* ``make eco-drc-all-coverage`` was not run on all 45 seeds, whose first 14
+  folders are not on this machine; run on them all, it fails on the windows
+  above.
+* The stock markers were not compared window by window between draws.

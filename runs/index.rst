@@ -397,6 +397,18 @@ draws on release 1.1.
      - 0
      - -
      - :doc:`grade_low_power`
+   * - eco-drc-draws-3
+     - layout of ``release-6-stopped``, the same as ``release-6``'s
+     - DRC alone on release 1.1, 31 more seeds kept from probes of seeds 1 to
+       80; every draw clean; 291 of 330 windows checked with the earlier
+       draws; 39 unchecked, each listed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_drc_draws`
    * - lp-drc-draws-2
      - layout of ``lp-1``, the same as ``release-6``'s
      - DRC alone on release 2.1, 22 more seeds kept from probes of seeds 1 to

@@ -32,10 +32,12 @@ drc-coverage: drc-draws
 # its draws. eco-drc-all-coverage asks the same of every window of the die. The ECO's make include
 # comes later, so its results folder is spelled out here.
 # Seeds 2, 20 to 24, 3 and 19 were chosen for the ECO windows, and 31, 10, 32, 8, 33 and 18 for windows
-# that no earlier draw had checked.
+# that no earlier draw had checked; the last 31, from probes of seeds 1 to 80, for the rest of the die
+# (runs/eco_drc_draws.rst).
 ECO_DRC_CONFIG ?= signoff/tania_xeq_sram_clock_gating.toml
 ECO_DRC_RESULTS := $(BUILD)/eco/sram_clock_gating/flow/results/asap7/tania_xeq/lanes$(LANES)
-ECO_DRC_SEEDS ?= 2 20 21 22 23 24 3 19 31 10 32 8 33 18
+ECO_DRC_SEEDS ?= 2 20 21 22 23 24 3 19 31 10 32 8 33 18 \
+    41 47 12 48 51 65 71 14 28 44 68 4 7 13 15 30 34 35 37 45 49 52 53 55 59 61 66 67 72 75 76
 ECO_DRC_DRAW_DIRS := $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/eco_drc_$(seed))
 ECO_CELL_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(DRC_MACRO_LEFS)
 ECO_WINDOWS = python3 scripts/eco_windows.py

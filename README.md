@@ -123,7 +123,7 @@ release 1.0's stages; the record gives the cause and the two fixes.
 | Partial-load power | at most 40% of full load (standard cells) | 28.6% (9.12 of 31.89 mW) | 28.4% (9.03 of 31.85 mW) | 28.8% (11.07 of 38.43 mW) | 28.2% (9.40 of 33.39 mW) | own check |
 | Scan | eight chains, every flop | 12,297 flops in 8 chains of 1,537 and 1,538, shifted in simulation | the same | the same chains, shifted in simulation | 12,307 flops in 8 chains of 1,538 and 1,539, shifted in simulation (spare flops apart) | own check |
 | Reset | no control output unknown after reset | clean on RTL and synthesized netlist, four states | clean on the patched RTL and the ECO netlist | clean on the RTL and the grade's netlist | clean on the RTL and the variant's netlist | own check |
-| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 14 seeded draws; all 24 windows that hold an ECO change checked, 240 of 330 in all | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | 0 violations in the default draw and 25 seeded draws; 258 of 330 windows checked | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` and `-2` (`runs/eco_drc_draws.rst`), `grade-1`, `grade-drc-draws-1`, `lp-1`, `lp-drc-draws-1` (`runs/grade_low_power.rst`) |
+| DRC | no class of error beyond a stock block's | 0 violations in each of 27 draws of 66 of 330 windows; 249 windows (75.5%) checked at least once, 81 never | 0 violations in the default draw and 45 seeded draws; all 24 windows that hold an ECO change checked, 291 of 330 in all, the 39 others listed | 0 violations in the default draw and 4 seeded draws; 167 of 330 windows checked | 0 violations in the default draw and 47 seeded draws; 287 of 330 windows checked, the 43 others listed | sign-off, `drc-draws-2` (`runs/drc_draws.rst`), `eco-1`, `eco-drc-draws-1` to `-3` (`runs/eco_drc_draws.rst`), `grade-1`, `grade-drc-draws-1`, `lp-1`, `lp-drc-draws-1` and `-2` (`runs/grade_low_power.rst`) |
 
 Release 1.1's own targets (run `eco-1`; power per block at TT with the
 sign-off parasitics, `make eco-power-figures`):
@@ -289,7 +289,7 @@ grade-sources`, `grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`,
 `grade-slack SLACK_STAGE=3_place` (worst slack by class),
 `grade-check-layout`, `grade-sram-clocks`, `grade-clock-tree-report`,
 `grade-bench-checks`, `grade-picture`, `grade-drc-draws`,
-`grade-drc-coverage`; for release 2.1 the same targets with the prefix
+`grade-drc-coverage`, `grade-drc-all-coverage`; for release 2.1 the same targets with the prefix
 `lp-` in place of `grade-`, and `make operand-delay-proof`,
 `operand-delay-proof-cases`, `power-breakdown` (with
 `POWER_BREAKDOWN_NETLIST=...`; `power-breakdown-release-2.0`),
@@ -364,12 +364,18 @@ Open or not done:
   clips by `make drc-coverage`); 81 were never drawn, 41 of them at least
   half under an SRAM macro and most of the rest on the die's edge rows and
   columns (`runs/drc_draws.rst`). `make drc-coverage` fails on that.
-  Release 1.1's layout was checked in its default draw and 14 seeded draws,
-  all clean, which together checked every window that holds an ECO change
-  and 240 of the 330; 67 windows were drawn by none of 41 probed seeds,
-  mostly under macros and on the die's edge (`runs/eco_drc_draws.rst`,
-  `make eco-drc-all-coverage`). Every window of releases 1.1 and 2.1, which
-  the plan asks for, is therefore not checked. Release 2.0's layout was checked in sign-off's default
+  Release 1.1's layout was checked in its default draw and 45 seeded draws,
+  all clean. Together they checked every window that holds an ECO change
+  and 291 of the 330. The 39 others, 17 of them at least half under a
+  macro, were drawn by no probe of seeds 1 to 80, and each is listed in
+  `runs/eco_drc_draws.rst` (run `eco-drc-draws-3`). Release 2.1's layout
+  was checked in the default draw and 47 seeded draws, all clean, 287 of
+  the 330. The 43 others, 21 under a macro, were likewise drawn by no probe
+  of seeds 1 to 80, and each is listed (`make lp-drc-all-coverage`, run
+  `lp-drc-draws-2`). So not every window of releases 1.1 and 2.1 is
+  checked, as the plan asks. Each unchecked window is listed with its
+  reason, and `make eco-drc-all-coverage` and `make lp-drc-all-coverage`
+  fail on them. Release 2.0's layout was checked in sign-off's default
   draw and four seeded draws, all clean, 167 of the 330 windows (`make
   grade-drc-coverage`).
 - OpenROAD's global router does not use the open strips of the abstract over
@@ -393,10 +399,6 @@ Open or not done:
   arrival, as the constraints do, every port is within budget.
 - The restructured filter and L8 term of release 2.0's placement trial
   (`grades/1250mhz/trials/`) were not taken past placement.
-- Release 2.1's layout was checked in sign-off's default draw and 25 seeded
-  draws, all clean, 258 of the 330 windows; 72 were never drawn, 36 of them
-  at least half under a macro, and 66 were drawn by no seed from 1 to 40
-  (`make lp-drc-coverage`, run `lp-drc-draws-1`).
 - Release 2.1's sequential proof compares `window` only from the first
   well's entry on, since stage 1 is reset in neither unit; the equivalence
   tool stopped undecided on this change.
