@@ -69,13 +69,16 @@ inverted in the select), which ``test=saturation`` caught; the survivor is
 release 1.0's, at ``xeq_window.sv:179``.
 
 ``make operand-delay-proof`` proves the new unit equal to the released one
-from reset by k-induction (``formal/operand_delay/``, depth 16, about 2
-minutes): ``update_valid`` in every cycle, the update outputs whenever
+from reset by k-induction (``formal/operand_delay/``, depth 16, 2 to 5
+minutes on an idle machine): ``update_valid`` in every cycle, the update outputs whenever
 ``update_valid`` is 1, and ``window`` from the first well's entry on, since
 stage 1 is not reset in either unit. ``make operand-delay-proof-cases`` runs
 the same proof with four and with six entries, and each fails with a
 counterexample at step 15. The equivalence tool stopped undecided on this
-change (``tools/README.rst``).
+change (``tools/README.rst``). A CI run at ``d92432b`` failed when the proof
+passed the solver's limit of 240 s: its base case was done, its induction
+step was not. The same proof then passed alone in 298 s. The limit is now
+900 s, and CI runs the proof and its two bad cases side by side.
 
 Placement and the first build (run ``lp-trial-1``)
 --------------------------------------------------

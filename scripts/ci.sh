@@ -81,7 +81,7 @@ step sram-clocks-cases make sram-clocks-cases
 # the variant's operand delay proved equal to the released one, and four and six entries failing
 # that proof, beside synthesis and placement
 # (one step, since both write the variant's sources in the same folder)
-start_step operand-delay-proof make operand-delay-proof operand-delay-proof-cases
+start_step operand-delay-proof make -j 2 operand-delay-proof operand-delay-proof-cases
 
 # synthesis, floorplan and placement, then the gate on the placed stage
 step flow make place

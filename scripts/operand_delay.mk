@@ -4,7 +4,8 @@ BUILD ?= build
 OPERAND_DELAY_DIR := $(BUILD)/lp_rtl/operand_delay
 OPERAND_DELAY_PATCHES := eco/sram_clock_gating/rtl.patch eco/sram_clock_gating/tb.patch \
     grades/1250mhz_low_power/operand_delay.patch
-OPERAND_DELAY_SECONDS := 300
+# the solver's own limit (900 s, in operand_delay.sby) and a minute more for reading the sources
+OPERAND_DELAY_SECONDS := 960
 
 # A passing line of the solver names k-induction; a counterexample from reset names its step.
 OPERAND_DELAY_PASS := successful proof by k-induction
