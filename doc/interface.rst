@@ -9,6 +9,7 @@ independent and share nothing but the clock, the reset and the scan enable.
 Release 1.1 gates the clock of each SRAM macro inside the block. Nothing at
 the ports changes: the port list, the timing budgets, the reset behaviour and
 every beat are those of release 1.0, and this document holds for both.
+Release 2.2 adds two limit flags to the result beat (see Output beats).
 
 Ports
 -----
@@ -144,8 +145,15 @@ A result beat has ``tuser[1]`` low.
      - corrected channel B, signed
    * - 29:28
      - base: bit 28 channel A called on, bit 29 channel B called on
-   * - 31:30
-     - zero
+   * - 30
+     - LIMIT_A, channel A at a limit (release 2.2, zero in releases 1.0 to 2.1)
+   * - 31
+     - LIMIT_B, channel B at a limit (release 2.2, zero in releases 1.0 to 2.1)
+
+A limit flag is set when its corrected channel equals 8191 or -8192. A clipped
+value always sits at its limit and is flagged, and so is a value that reaches
+the limit exactly without clipping. For example, 8191 and -8192 are flagged
+whether or not they were clipped, while 8190 and -8191 are not.
 
 ``tuser[0]`` is high on the result of well (0, 0) of each frame, and ``tlast``
 on the last result of each row (the well at column ``L-1``, or the last well
