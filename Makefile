@@ -178,6 +178,9 @@ include scripts/grade.mk
 # release 2.1: the grade's low-power variant
 include scripts/low_power.mk
 
+# release 2.2: limit flags by metal-only ECO on release 2.1
+include scripts/limit_flags.mk
+
 # the variant's operand delay proof, spare cells, power by unit and kind, and hold cells by cause
 include scripts/operand_delay.mk
 include scripts/spare_cells.mk

@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--netlist", help="netlist of the same stage, whose spares must match the DEF")
     parser.add_argument("--min-share", type=float, default=0.8, help="percent of the other placed cells")
     parser.add_argument("--max-share", type=float, default=1.5, help="percent of the other placed cells")
+    parser.add_argument("--used", help="an ECO's list of the spares it wired (gates.txt), which must drive a load")
     arguments = parser.parse_args()
 
     failures = []
@@ -192,6 +193,17 @@ def main():
     if not spares:
         print(f"FAIL spare cells: no spare cells in {arguments.def_path}")
         return 1
+    used = set()
+    if arguments.used:
+        for line in read_text(arguments.used).splitlines():
+            if line.strip() and not line.startswith("#"):
+                fields = line.split()
+                if len(fields) != 7:
+                    print(f"FAIL spare cells: unparsed line in {arguments.used}: {line}")
+                    return 1
+                used.add(fields[4])
+        for name in sorted(used - set(spares)):
+            fail(f"{name} is listed as used but is not a spare of the DEF")
 
     # ties
     def drivers(net):
@@ -215,6 +227,13 @@ def main():
             fail(f"{name}: master {master} is in no Liberty file")
             continue
         if TIE.match(master):
+            continue
+        if name in used:
+            outputs = [pin for pin, direction in directions[master].items() if direction == "output"]
+            for pin in outputs:
+                net = pins.get((name, pin))
+                if net is None or len(nets.get(net, [])) < 2:
+                    fail(f"{name} is listed as used but its output {pin} drives nothing")
             continue
         for pin, direction in sorted(directions[master].items()):
             if direction != "input":
@@ -277,8 +296,24 @@ def main():
     clusters = len(set(spares.values()))
     share = 100.0 * len(spares) / cells if cells else 0.0
     print(f"Spare cells of {os.path.basename(arguments.def_path)}: {len(spares)} in {clusters} clusters")
+    used_by_master = {}
+    for name in used & set(spares):
+        master = components[name]["master"]
+        used_by_master[master] = used_by_master.get(master, 0) + 1
     for master, count in sorted(by_master.items()):
-        print(f"  {master:<24} {count:5d}")
+        if used:
+            print(f"  {master:<24} {count:5d}  used {used_by_master.get(master, 0):4d}  left {count - used_by_master.get(master, 0):4d}")
+        else:
+            print(f"  {master:<24} {count:5d}")
+    if used:
+        print("By cluster (used of the cluster's logic spares; centre, um)")
+        for cluster in sorted(set(spares.values())):
+            members = [name for name, number in spares.items() if number == cluster]
+            points = [components[name]["at"] for name in members if components[name]["at"]]
+            x = sum(point[0] for point in points) / len(points) / units
+            y = sum(point[1] for point in points) / len(points) / units
+            taken = sorted(name.split("_", 2)[2] for name in members if name in used)
+            print(f"  spare_c{cluster:<4} {x:8.3f} {y:8.3f}  {len(taken):2d} used  {' '.join(taken)}")
     print(f"Share: {share:.2f}% of {cells} placed cells ({physical} tap, fill and physical cells and the spares "
           f"left out), limits {arguments.min_share:g}% to {arguments.max_share:g}%")
     if not arguments.min_share <= share <= arguments.max_share:
@@ -290,6 +325,10 @@ def main():
         print(f"FAIL spare cells: {len(failures) - 20} more failures")
     if failures:
         return 1
+    if used:
+        print(f"PASS spare cells: {len(spares)} spares in {clusters} clusters, {len(used)} used and driving loads, "
+              f"every other input tied, every spare inside the core")
+        return 0
     print(f"PASS spare cells: {len(spares)} spares in {clusters} clusters, {share:.2f}%, every input tied, "
           f"every spare inside the core")
     return 0
