@@ -116,6 +116,7 @@ LF_CASES := tests/cases/eco_limit_flags
 LF_CASES_DIR := $(BUILD)/checks/cases/eco_limit_flags
 .PHONY: lf-eco-cases
 lf-eco-cases:
+	@rm -rf $(LF_CASES_DIR)
 	@mkdir -p $(LF_CASES_DIR)
 	@status=0; \
 	for case in $(LF_CASES)/*.def; do \
@@ -124,10 +125,12 @@ lf-eco-cases:
 	        $(PNR_EXE) -exit -no_init flow/eco_limit_flags.tcl > $(LF_CASES_DIR)/$$name.log 2>&1; \
 	    result=$$?; \
 	    expected=$$(cat $(LF_CASES)/$$name.expected); \
+	    test -n "$$expected" || { echo "lf-eco-cases: $$name.expected is empty"; status=1; continue; }; \
 	    if [ $$name = good ]; then \
-	        if [ $$result -ne 0 ] || ! grep -q -- "$$expected" $(LF_CASES_DIR)/$$name.log; then \
-	            echo "lf-eco-cases: $$name did not pass"; tail -5 $(LF_CASES_DIR)/$$name.log; status=1; fi; \
-	    elif [ $$result -eq 0 ] || ! grep -q -- "$$expected" $(LF_CASES_DIR)/$$name.log; then \
+	        if [ $$result -ne 0 ] || ! grep -q -F -- "$$expected" $(LF_CASES_DIR)/$$name.log; then \
+	            echo "lf-eco-cases: $$name did not pass"; tail -5 $(LF_CASES_DIR)/$$name.log; status=1; \
+	        else echo "lf-eco-cases: $$name passed: $$(grep -h -o 'ECO: .*spares wired.*' $(LF_CASES_DIR)/$$name.log)"; fi; \
+	    elif [ $$result -eq 0 ] || ! grep -q -F -- "$$expected" $(LF_CASES_DIR)/$$name.log; then \
 	        echo "lf-eco-cases: $$name did not stop with: $$expected"; tail -5 $(LF_CASES_DIR)/$$name.log; status=1; \
 	    else \
 	        echo "lf-eco-cases: $$name stopped: $$(grep -h -o 'ECO: .*' $(LF_CASES_DIR)/$$name.log | head -1)"; \
