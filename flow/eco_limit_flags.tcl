@@ -279,7 +279,7 @@ foreach inst [$block getInsts] {
         lappend lanes $prefix
     }
 }
-set lanes [lsort $lanes]
+set lanes [lsort -unique $lanes]
 if {[llength $lanes] == 0} {
     stop "no output port with m_axis_tdata\[30\]"
 }
@@ -316,7 +316,7 @@ puts $out [join $tap_lines \n]
 close $out
 
 # free spares
-# A spare is free when each input is on its cluster's tie net and its output is unconnected.
+# Every spare must be free: each input on its cluster's tie net and its output unconnected.
 set kind_of_master {}
 foreach {kind cell} $spare_kinds {
     dict set kind_of_master $kind $cell
@@ -332,7 +332,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [dict get $kind_of_master $kind]} {
         stop "spare [$inst getName] is a [[$inst getMaster] getName], not a [dict get $kind_of_master $kind]"
     }
-    if {$kind in {tie dff0 dff1}} continue
+    if {$kind eq "tie"} continue
     set used 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -346,9 +346,9 @@ foreach inst [$block getInsts] {
         }
     }
     if {$used} {
-        utl::warn FLW 121 "ECO: spare [$inst getName] is in use"
-        continue
+        stop "spare [$inst getName] is in use or has an input off its tie net"
     }
+    if {$kind in {dff0 dff1}} continue
     lassign [$inst getLocation] x y
     dict set free [$inst getName] [list $kind $x $y]
 }
@@ -683,17 +683,23 @@ utl::report "ECO: estimated flag logic delay by lane and channel (ps): [join $es
 
 # wiring
 # Spare and tie nets are dont_touch from placement, so the flag is cleared on the spares wired.
+# A gate's input is the tap or gate output net, or the repeater net that took that net's spare loads.
+set repeated {}
 proc net_of {key name} {
     set nets [dict get $::taps $key nets]
-    if {[dict exists $nets $name]} {
-        return [dict get $nets $name]
+    set net [expr {[dict exists $nets $name] ? [dict get $nets $name] : [output_net $key $name]}]
+    if {[dict exists $::repeated [$net getName]]} {
+        return [[ord::get_db_block] findNet [dict get $::repeated [$net getName]]]
     }
-    set block [ord::get_db_block]
+    return $net
+}
+
+proc output_net {key name} {
     lassign $key lane channel
-    set net_name "limit_flags_${lane}${channel}_$name"
-    set net [$block findNet $net_name]
+    set block [ord::get_db_block]
+    set net [$block findNet "limit_flags_${lane}${channel}_$name"]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $net_name]
+        set net [odb::dbNet_create $block "limit_flags_${lane}${channel}_$name"]
     }
     return $net
 }
@@ -721,7 +727,7 @@ proc attach {id spare} {
             $iterm connect $net
         }
     }
-    [output_of $inst] connect [net_of [lrange $id 0 1] [lindex $id 2]]
+    [output_of $inst] connect [output_net [lrange $id 0 1] [lindex $id 2]]
 }
 
 # A spare given back takes its cluster's tie net on every input again.
@@ -752,7 +758,7 @@ foreach key [lsort [dict keys $taps]] {
     set iterm [$register findITerm D]
     dict set old_d $key [$iterm getNet]
     $iterm disconnect
-    $iterm connect [net_of $key out]
+    $iterm connect [output_net $key out]
 }
 
 # timing-driven choice
@@ -829,6 +835,7 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
         $input disconnect
         $input connect $net
         [output_of $inst] connect $new
+        dict set ::repeated [$net getName] [$new getName]
         return $moved
     }
     proc remove_repeater {net spare moved} {
@@ -846,6 +853,7 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
         set new [$output getNet]
         $output disconnect
         odb::dbNet_destroy $new
+        dict unset ::repeated [$net getName]
     }
     set repeaters {}
     for {set pass 0} {$pass < 4} {incr pass} {
@@ -934,7 +942,7 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
                 lassign $item net inst
                 lassign [$inst getLocation] dx dy
                 set candidates {}
-                foreach {candidate place} $free {
+                dict for {candidate place} $all_spares {
                     lassign $place kind x y
                     if {$kind ne "buf" || [dict exists $repeaters $candidate] || [dict exists $taken $candidate]} continue
                     lappend candidates [list [expr {abs($x - $dx) + abs($y - $dy)}] $candidate]
