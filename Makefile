@@ -105,9 +105,9 @@ early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
 # sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database, then
-# of the 1.25 GHz grade's low-power variant (release 2.1) from its own synthesis, each followed by
-# the project's own checks; release 2.0, which release 2.1 replaces, has its views rebuilt and
-# compared with the committed ones
+# of the 1.25 GHz grade's low-power variant (release 2.1) from its own synthesis, then of the limit
+# flag ECO on release 2.1's database (release 2.2), each followed by the project's own checks;
+# release 2.0, which release 2.1 replaces, has its views rebuilt and compared with the committed ones
 # Everything runs whatever the verdicts, and the target fails if anything fails. The release run
 # is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
 SIGNOFF_FLAGS ?=
@@ -120,6 +120,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) handoff-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) lf-signoff || status=1; \
 	$(MAKE) grade-views-check || status=1; \
 	exit $$status
 
@@ -180,6 +181,7 @@ include scripts/low_power.mk
 
 # release 2.2: limit flags by metal-only ECO on release 2.1
 include scripts/limit_flags.mk
+include scripts/limit_flags_drc.mk
 
 # the variant's operand delay proof, spare cells, power by unit and kind, and hold cells by cause
 include scripts/operand_delay.mk

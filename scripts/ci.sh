@@ -55,11 +55,12 @@ finish_steps() {
     background=()
 }
 
-# sources, bench, coverage and mutants of release 1.0, release 1.1, the 1.25 GHz grade and its
-# low-power variant, side by side
+# sources, bench, coverage and mutants of release 1.0, release 1.1, the 1.25 GHz grade, its
+# low-power variant and the limit flag ECO on it, side by side
 step eco-sources make eco-sources
 step grade-sources make grade-sources
 step lp-sources make lp-sources
+step lf-sources make lf-sources
 start_step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
 start_step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
@@ -68,6 +69,8 @@ start_step grade-function signoff run signoff/tania_xeq_1250mhz.toml --only lock
     -j 4 --out build/signoff/ci-grade-function
 start_step lp-function signoff run signoff/tania_xeq_1250mhz_low_power.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-lp-function
+start_step lf-function signoff run signoff/tania_xeq_1250mhz_limit_flags.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-lf-function
 finish_steps
 
 # release 1.1 and the grade: the macro clock checks in every bench run, and those checks, the SRAM
@@ -75,6 +78,7 @@ finish_steps
 step eco-bench-checks make eco-bench-checks
 step grade-bench-checks make grade-bench-checks
 step lp-bench-checks make lp-bench-checks
+step lf-bench-checks make lf-bench-checks
 step eco-assertion-cases make eco-assertion-cases
 step sram-clocks-cases make sram-clocks-cases
 
@@ -99,6 +103,10 @@ step liberty-cases make check-liberty-cases
 # the DRC window coverage script on its made-up die and bad inputs
 step drc-windows-cases make drc-windows-cases
 step eco-windows-cases make eco-windows-cases
+step lf-windows-cases make lf-windows-cases
+
+# the limit flag ECO's edit step stopping on each made-up bad database, and passing on the good one
+step lf-eco-cases make lf-eco-cases
 step eco-drc-all-coverage-cases make eco-drc-all-coverage-cases
 
 # the spare cell, power breakdown and hold cause scripts on their bad inputs

@@ -78,4 +78,17 @@ lf-spare-cells:
 	$(MAKE) --no-print-directory spare-cells-check SPARE_DEF=$(LF_RESULTS)/6_final.def SPARE_NETLIST=$(LF_RESULTS)/6_final.v \
 	    SPARE_CELLS="$(SPARE_CELLS) --used $(LF_ECO_DIR)/gates.txt"
 
+# every bench run of release 2.2's sources with the macro clock checks
+.PHONY: lf-bench-checks
+lf-bench-checks: $(LF_DESIGN)
+	$(MAKE) --no-print-directory eco-bench-checks ECO_DIR=$(LF_DIR) ECO_DESIGN=$(LF_DESIGN) \
+	    ECO_PATCHES="$(LF_PATCHES)" ECO_BENCH_DIR=$(LF_DIR)/bench_checks
+
+# layout picture of release 2.2, for the README
+.PHONY: lf-picture
+lf-picture: $(LF_FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LF_RESULTS)/6_final.def PICTURE_RESOLUTION=0.25 \
+	    PICTURE_PNG=$(abspath doc/pictures/release_2.2.png) openroad -no_init -exit flow/picture.tcl \
+	    > $(LF_DIR)/picture_final.log 2>&1
+
 include tools/limit_flags.mk
