@@ -762,15 +762,19 @@ foreach key [lsort [dict keys $taps]] {
 }
 
 # timing-driven choice
-# With the libraries and constraints given, gates on each flag register's worst path try the
-# spares nearest their neighbours, one at a time, timed with placement parasitics, and a trial
-# stays only where it raises the worst flag slack, or the sum of the flag slacks at the same worst.
+# With the libraries and constraints given, gates on each flag register's worst path, the worst
+# register first, try the spares nearest their neighbours, one at a time, timed with placement
+# parasitics; a trial stays only where it raises the worst flag slack, or the sum of the flag
+# slacks at the same worst.
 if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
     set ::env(SIGNOFF_MODE) 1
     set ::clock_tree_built 1
     source $::env(ECO_SDC)
     set_propagated_clock [all_clocks]
     source $::env(ECO_RC)
+    proc retime {} {
+        estimate_parasitics -placement
+    }
     proc flag_slacks {} {
         set slacks {}
         foreach key [lsort [dict keys $::taps]] {
@@ -808,7 +812,7 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
         dict set taken $spare $id
         attach $id $spare
     }
-    estimate_parasitics -placement
+    retime
     set current [score [flag_slacks]]
     utl::report "ECO: flag slacks before the timed trials (ps): [lmap v [flag_slacks] {format %.1f $v}]"
     set limit [expr {[info exists ::env(ECO_TRIAL_ROUNDS)] ? $::env(ECO_TRIAL_ROUNDS) : 40}]
@@ -823,7 +827,8 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
         set new [odb::dbNet_create $block "limit_flags_repeat_$spare"]
         set moved {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match spare_c* [[$iterm getInst] getName]]} {
+            if {[$iterm isInputSignal] && [string match spare_c* [[$iterm getInst] getName]] &&
+                ![dict exists $::repeaters [[$iterm getInst] getName]]} {
                 lappend moved $iterm
             }
         }
@@ -861,112 +866,121 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
         set before $current
         for {set round 0} {$round < $limit} {incr round} {
             set slacks [flag_slacks]
-            set worst [lsearch -exact $slacks [tcl::mathfunc::min {*}$slacks]]
-            set key [lindex [lsort [dict keys $taps]] $worst]
-            set pin [get_pins "[[dict get $taps $key register] getName]/D"]
-            set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-            set on_path {}
-            foreach point [get_property $path points] {
-                set name [get_full_name [get_property $point pin]]
-                if {[regexp {^(spare_c\d+_[a-z0-9]+)/} $name -> spare] && [dict exists $taken $spare] && $spare ni $on_path} {
-                    lappend on_path $spare
-                }
-            }
+            set keys [lmap pair [lsort -real -index 1 [lmap key [lsort [dict keys $taps]] slack $slacks {list $key $slack}]] {
+                lindex $pair 0
+            }]
             set moved 0
-            foreach spare $on_path {
-                set id [dict get $taken $spare]
-                set points {}
-                foreach net [dict get $nets_of $id] {
-                    foreach other [dict get $net_pins $net] {
-                        if {$other ne $id} {
-                            lappend points [point_of $other]
+            foreach key $keys {
+                set pin [get_pins "[[dict get $taps $key register] getName]/D"]
+                set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+                set on_path {}
+                foreach point [get_property $path points] {
+                    set name [get_full_name [get_property $point pin]]
+                    if {[regexp {^(spare_c\d+_[a-z0-9]+)/} $name -> spare] && [dict exists $taken $spare] && $spare ni $on_path} {
+                        lappend on_path $spare
+                    }
+                }
+                foreach spare $on_path {
+                    set id [dict get $taken $spare]
+                    set points {}
+                    foreach net [dict get $nets_of $id] {
+                        foreach other [dict get $net_pins $net] {
+                            if {$other ne $id} {
+                                lappend points [point_of $other]
+                            }
                         }
                     }
-                }
-                lassign [centre $points] cx cy
-                set candidates {}
-                dict for {candidate place} $all_spares {
-                    if {$candidate eq $spare || [dict exists $repeaters $candidate] || ![fits $id $candidate]} continue
-                    if {[dict exists $taken $candidate] && ![fits [dict get $taken $candidate] $spare]} continue
-                    lassign $place kind x y
-                    lappend candidates [list [expr {abs($x - $cx) + abs($y - $cy)}] $candidate]
-                }
-                foreach item [lrange [lsort -real -index 0 $candidates] 0 $::trial_width] {
-                    set candidate [lindex $item 1]
-                    if {[dict exists $tried "$id $candidate"]} continue
-                    dict set tried "$id $candidate" 1
-                    place_gate $id $candidate
-                    estimate_parasitics -placement
-                    set trial [score [flag_slacks]]
-                    if {[better $trial $current]} {
-                        set current $trial
-                        set moved 1
-                        break
+                    lassign [centre $points] cx cy
+                    set candidates {}
+                    dict for {candidate place} $all_spares {
+                        if {$candidate eq $spare || [dict exists $repeaters $candidate] || ![fits $id $candidate]} continue
+                        if {[dict exists $taken $candidate] && ![fits [dict get $taken $candidate] $spare]} continue
+                        lassign $place kind x y
+                        lappend candidates [list [expr {abs($x - $cx) + abs($y - $cy)}] $candidate]
                     }
-                    place_gate $id $spare
+                    foreach item [lrange [lsort -real -index 0 $candidates] 0 $::trial_width] {
+                        set candidate [lindex $item 1]
+                        if {[dict exists $tried "$id $candidate"]} continue
+                        dict set tried "$id $candidate" 1
+                        place_gate $id $candidate
+                        retime
+                        set trial [score [flag_slacks]]
+                        if {[better $trial $current]} {
+                            set current $trial
+                            set moved 1
+                            break
+                        }
+                        place_gate $id $spare
+                    }
+                    if {$moved} break
                 }
                 if {$moved} break
             }
             if {!$moved} break
         }
-        estimate_parasitics -placement
+        retime
         utl::report "ECO: pass $pass, flag slacks after $round timed rounds (ps): [lmap v [flag_slacks] {format %.1f $v}]"
 
         for {set round 0} {$round < $limit} {incr round} {
             set slacks [flag_slacks]
-            set worst [lsearch -exact $slacks [tcl::mathfunc::min {*}$slacks]]
-            set key [lindex [lsort [dict keys $taps]] $worst]
-            set pin [get_pins "[[dict get $taps $key register] getName]/D"]
-            set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-            set drivers {}
-            foreach point [get_property $path points] {
-                set sta_pin [get_property $point pin]
-                if {[get_property $sta_pin direction] ne "output"} continue
-                set iterm [sta::sta_to_db_pin $sta_pin]
-                if {$iterm eq "NULL" || $iterm eq ""} continue
-                set net [$iterm getNet]
-                set inst [$iterm getInst]
-                if {[string match limit_flags_repeat_* [$net getName]] || [$inst getName] eq [[dict get $taps $key register] getName]} continue
-                set loads 0
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && [string match spare_c* [[$load getInst] getName]]} {
-                        incr loads
-                    }
-                }
-                if {$loads > 0} {
-                    lappend drivers [list $net $inst]
-                }
-            }
+            set keys [lmap pair [lsort -real -index 1 [lmap key [lsort [dict keys $taps]] slack $slacks {list $key $slack}]] {
+                lindex $pair 0
+            }]
             set moved_any 0
-            foreach item $drivers {
-                lassign $item net inst
-                lassign [$inst getLocation] dx dy
-                set candidates {}
-                dict for {candidate place} $all_spares {
-                    lassign $place kind x y
-                    if {$kind ne "buf" || [dict exists $repeaters $candidate] || [dict exists $taken $candidate]} continue
-                    lappend candidates [list [expr {abs($x - $dx) + abs($y - $dy)}] $candidate]
-                }
-                foreach item [lrange [lsort -real -index 0 $candidates] 0 2] {
-                    set candidate [lindex $item 1]
-                    if {[dict exists $tried "repeat [$net getName] $candidate"]} continue
-                    dict set tried "repeat [$net getName] $candidate" 1
-                    set moved [insert_repeater $net $candidate]
-                    estimate_parasitics -placement
-                    set trial [score [flag_slacks]]
-                    if {[better $trial $current]} {
-                        set current $trial
-                        dict set repeaters $candidate [$net getName]
-                        set moved_any 1
-                        break
+            foreach key $keys {
+                set pin [get_pins "[[dict get $taps $key register] getName]/D"]
+                set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+                set drivers {}
+                foreach point [get_property $path points] {
+                    set sta_pin [get_property $point pin]
+                    if {[get_property $sta_pin direction] ne "output"} continue
+                    set iterm [sta::sta_to_db_pin $sta_pin]
+                    if {$iterm eq "NULL" || $iterm eq ""} continue
+                    set net [$iterm getNet]
+                    set inst [$iterm getInst]
+                    if {[string match limit_flags_repeat_* [$net getName]] || [dict exists $::repeated [$net getName]] ||
+                        [$inst getName] eq [[dict get $taps $key register] getName]} continue
+                    set loads 0
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal] && [string match spare_c* [[$load getInst] getName]]} {
+                            incr loads
+                        }
                     }
-                    remove_repeater $net $candidate $moved
+                    if {$loads > 0} {
+                        lappend drivers [list $net $inst]
+                    }
+                }
+                foreach item $drivers {
+                    lassign $item net inst
+                    lassign [$inst getLocation] dx dy
+                    set candidates {}
+                    dict for {candidate place} $all_spares {
+                        lassign $place kind x y
+                        if {$kind ne "buf" || [dict exists $repeaters $candidate] || [dict exists $taken $candidate]} continue
+                        lappend candidates [list [expr {abs($x - $dx) + abs($y - $dy)}] $candidate]
+                    }
+                    foreach item [lrange [lsort -real -index 0 $candidates] 0 2] {
+                        set candidate [lindex $item 1]
+                        if {[dict exists $tried "repeat [$net getName] $candidate"]} continue
+                        dict set tried "repeat [$net getName] $candidate" 1
+                        set moved [insert_repeater $net $candidate]
+                        retime
+                        set trial [score [flag_slacks]]
+                        if {[better $trial $current]} {
+                            set current $trial
+                            dict set repeaters $candidate [$net getName]
+                            set moved_any 1
+                            break
+                        }
+                        remove_repeater $net $candidate $moved
+                    }
+                    if {$moved_any} break
                 }
                 if {$moved_any} break
             }
             if {!$moved_any} break
         }
-        estimate_parasitics -placement
+        retime
         utl::report "ECO: pass $pass, flag slacks with [dict size $repeaters] repeaters (ps): [lmap v [flag_slacks] {format %.1f $v}]"
         if {![better $current $before]} break
     }
@@ -980,7 +994,7 @@ if {[info exists ::env(ECO_LIBS)] && $::env(ECO_LIBS) ne ""} {
             dict unset repeaters $spare
         }
     }
-    estimate_parasitics -placement
+    retime
     utl::report "ECO: flag slacks after the timed trials, with [dict size $repeaters] repeaters (ps): [lmap v [flag_slacks] {format %.1f $v}]"
 }
 
