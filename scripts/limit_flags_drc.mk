@@ -36,9 +36,9 @@ $(LF_DRC_DIR)/windows.txt: $(call hashed,$(LF_START_DEF) $(LF_FINAL_DEF) scripts
 	status=$$?; cat $(@D)/windows.log; exit $$status
 
 # seeded draws, each alone in its own folder
-# No seed is known to reach the ECO's windows before the ECO exists, so the seeds are named on make's
-# command line once its windows are known.
-LF_DRC_SEEDS ?=
+# A seed draws the same windows on every GDS of this die, so the seeds are those of release 2.1's
+# draws that together reach every changed window the default draw misses, picked greedily.
+LF_DRC_SEEDS ?= 39 24 9 3 23 25 40
 LF_DRC_DRAW_DIRS := $(foreach seed,$(LF_DRC_SEEDS),build/signoff/lf_drc_$(seed))
 
 lf-drc-draws: $(addsuffix /report.json,$(LF_DRC_DRAW_DIRS))
