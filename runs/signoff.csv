@@ -33,6 +33,23 @@ tania_xeq_1250mhz,setup_slack_ns,0.01672
 tania_xeq_1250mhz,synth_cells,46962
 tania_xeq_1250mhz,timed_endpoints,51392
 tania_xeq_1250mhz,wire_length_um,382642
+tania_xeq_1250mhz_limit_flags,bench_idle_end_ns,2855
+tania_xeq_1250mhz_limit_flags,bench_idle_start_ns,128
+tania_xeq_1250mhz_limit_flags,bench_partial_end_ns,7570
+tania_xeq_1250mhz_limit_flags,bench_partial_start_ns,127
+tania_xeq_1250mhz_limit_flags,bench_wells_per_kcycle,957
+tania_xeq_1250mhz_limit_flags,cell_area_um2,8902.52
+tania_xeq_1250mhz_limit_flags,core_area_um2,29773.3
+tania_xeq_1250mhz_limit_flags,die_area_um2,31627.2
+tania_xeq_1250mhz_limit_flags,excepted_endpoints,0
+tania_xeq_1250mhz_limit_flags,exceptions,2
+tania_xeq_1250mhz_limit_flags,hold_slack_ns,0.008279
+tania_xeq_1250mhz_limit_flags,period_ns,0.8
+tania_xeq_1250mhz_limit_flags,power_mw,70.1854
+tania_xeq_1250mhz_limit_flags,setup_slack_ns,0.003669
+tania_xeq_1250mhz_limit_flags,synth_cells,53844
+tania_xeq_1250mhz_limit_flags,timed_endpoints,51432
+tania_xeq_1250mhz_limit_flags,wire_length_um,400740
 tania_xeq_1250mhz_low_power,bench_idle_end_ns,2855
 tania_xeq_1250mhz_low_power,bench_idle_start_ns,128
 tania_xeq_1250mhz_low_power,bench_partial_end_ns,7570
