@@ -84,11 +84,4 @@ lf-bench-checks: $(LF_DESIGN)
 	$(MAKE) --no-print-directory eco-bench-checks ECO_DIR=$(LF_DIR) ECO_DESIGN=$(LF_DESIGN) \
 	    ECO_PATCHES="$(LF_PATCHES)" ECO_BENCH_DIR=$(LF_DIR)/bench_checks
 
-# layout picture of release 2.2, for the README
-.PHONY: lf-picture
-lf-picture: $(LF_FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LF_RESULTS)/6_final.def PICTURE_RESOLUTION=0.25 \
-	    PICTURE_PNG=$(abspath doc/pictures/release_2.2.png) openroad -no_init -exit flow/picture.tcl \
-	    > $(LF_DIR)/picture_final.log 2>&1
-
 include tools/limit_flags.mk
