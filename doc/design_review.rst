@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time, also before any run, on the
 ordering rules. The release 1.1 ECO (rows E1 to E4) was reviewed once before
 its scripts were written, with the released project at hand, and so was the
-1.25 GHz grade of release 2.0 (rows G1 to G6) and its low-power variant,
-release 2.1 (rows P1 to P5). Each row gives the failing case, its severity, the change to
+1.25 GHz grade of release 2.0 (rows G1 to G6), its low-power variant,
+release 2.1 (rows P1 to P5), and the limit flag ECO of release 2.2 (rows L1
+to L5). Each row gives the failing case, its severity, the change to
 the specification or the reason for none, and the bench run or script that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -280,3 +281,54 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - minor
      - Not a lever of release 2.1.
      - None needed
+   * - L1
+     - The beat-kind term taps a port path: the D net of
+       ``m<L>_axis_tuser[1]`` is ``rst_port_n & (load ? slot bit 33 :
+       tuser[1])``, and ``load`` comes from ``m<L>_axis_tready``, whose arcs
+       keep 3.3 ps in release 2.1's Liberty model.
+     - serious
+     - The term is the read select's net for slot bit 33, found in that D
+       net's fan-in ahead of the enable and the reset; the ECO stops if a
+       tapped net's fan-in reaches a port, a reset or any register but the
+       slot and pointer registers.
+     - ``make lf-taps`` (each tapped net proved equal to
+       ``slot[read_pointer]`` over all 2^20 register states, and the proof
+       failing on a wrong bit and on the ``tuser[1]`` D net); the stop case
+       ``tap_reaches_port`` of ``make lf-eco-cases`` in CI; the Liberty
+       port-budget margin and the ``tready`` arcs before and after
+       (``runs/eco_limit_flags.rst``)
+   * - L2
+     - A metal-only ECO changes no cell, so DRC windows taken from cell
+       changes find none, while the tapped nets end beside the east-edge
+       port registers.
+     - serious
+     - The windows come from the wiring: every window that an old or new
+       wire, via or patch of a changed net touches.
+     - ``make lf-drc-windows`` and ``make lf-drc-coverage`` (the changed
+       windows and the draws that checked them, ``runs/eco_limit_flags.rst``);
+       ``make lf-windows-cases`` in CI, where a pair with no changed wiring
+       must fail
+   * - L3
+     - The reason given against writing the flags at the slots was wrong:
+       slot bits 31:30 exist in every slot.
+     - minor
+     - The reasons are the gate count (about 90 a lane against about 60) and
+       the clock tree that spare flip-flops would change.
+     - None needed
+   * - L4
+     - The flag path starts at 16 slot registers behind their own gates and at
+       the free-running read pointer, and ends behind the output gate, so the
+       derate on unshared clock paths counts.
+     - minor
+     - The class is timed from both kinds of start point, with the
+       constraints' derates.
+     - ``make lf-timing`` (flag class from the slots and from the pointer,
+       setup at SS and hold at FF, before and after) and sign-off's
+       ``slack`` check on release 2.2
+   * - L5
+     - The ECO's stop cases were defined on release 2.1's routed database,
+       which CI never builds.
+     - minor
+     - The stop cases run on small made-up DEFs under
+       ``tests/cases/eco_limit_flags/``.
+     - ``make lf-eco-cases`` in CI

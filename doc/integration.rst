@@ -5,17 +5,46 @@ The chip carries four Tania-XEQ blocks, one per flowcell camera. Each block is
 a hard macro with its own clock input and reset, two input streams on its west
 edge and two output streams on its east edge. The chip routes over the blocks
 on reserved M7 tracks, feeds them on M9 and times them from their Liberty
-models. Figures below are those of release 1.0 and come from the release run
-``release-2`` (see the run table) unless another run is named. Release 1.1,
-described at the end, is release 1.0 with the SRAM macros' clocks gated, made
-as an ECO on its layout.
+models. The chip takes release 1.1 at 909 ps (1.1 GHz) and release 2.1 at
+800 ps (1.25 GHz), or release 2.2 in its place where the quality scorer reads
+the limit flags. Every release has release 1.0's outline, pins, pin order,
+M7 reservation and supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Clock
+     - Made as
+   * - 1.0
+     - 909 ps
+     - the frozen RTL, synthesized, placed and routed
+   * - 1.1
+     - 909 ps
+     - an ECO on release 1.0's routed layout that gates the SRAM clocks
+   * - 2.0
+     - 800 ps
+     - release 1.1's function, synthesized, placed and routed anew
+   * - 2.1
+     - 800 ps
+     - release 2.0 with less power, fewer hold cells and spare cells, built anew
+   * - 2.2
+     - 800 ps
+     - a metal-only ECO on release 2.1's routed layout that adds two limit
+       flags to the result beat
+
+Figures below are those of release 1.0 and come from the release run
+``release-2`` (see the run table) unless another run is named. The sections
+after Views give what changes for each later release, and the last section
+gives the DRC status of all of them.
 
 Outline and pins
 ----------------
 
 The die is 217.728 x 145.260 um with the core at (3.240, 2.160) to
 (214.488, 143.100) um. The outline was fixed at RTL freeze and is set as
-numbers in the flow. Every signal pin sits on the die edge.
+numbers in the flow, and sign-off's limits hold the die area (31,627 um2) as
+a goal. Every signal pin sits on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +82,11 @@ Routing over the block
 
 The block uses M2 to M7 for signals. Every third M7 track is reserved for the
 chip over the whole height of the block: the vertical M7 tracks start at
-x = 0.016 um with a pitch of 0.064 um, and the reserved ones are tracks 2, 5,
-8 and so on, at x = 0.144 + 0.192 k um for k = 0 to 1133 (1,134 tracks). The
-block has no wire on them. A chip wire of the default M7 width (0.032 um) may
-run straight along a reserved track across the block. It may not drop vias
-there, since M6 and M8 are obstructed.
+x = 0.016 um with a pitch of 0.064 um, and the reserved ones are tracks 2, 5, 8
+and so on, at x = 0.144 + 0.192 k um for k = 0 to 1133 (1,134 of the 3,402
+tracks). The block has no wire on them. A chip wire of the default M7 width
+(0.032 um) may run straight along a reserved track across the block. It may
+not drop vias there, since M6 and M8 are obstructed.
 
 The abstract obstructs M1 to M6 and M8 over the whole block, cut back by the
 layer's spacing around each signal pin. On M7 it leaves a strip of 0.176 um
@@ -582,3 +611,107 @@ partial load. The SRAM parts rest on the typical-only models. The drop is
 ``make lp-update-views`` copies the release 2.1 views after a change, and
 ``signoff/tania_xeq_1250mhz_low_power.toml`` holds the committed copies equal
 to the rebuilt ones.
+
+Release 2.2 (1.25 GHz, limit flags)
+-----------------------------------
+
+Release 2.2 is release 2.1 with two flags in bits 31:30 of each result beat:
+bit 30 is high when corrected channel A is at 8191 or -8192, bit 31 likewise
+for channel B (``doc/interface.rst``, Output beats). Readback and status
+beats, the handshake, order, latency, throughput, reset and settings are
+release 2.1's. It is a metal-only ECO on release 2.1's routed layout (run
+``lf-1``, ``runs/eco_limit_flags.rst``): 124 spare cells are wired, and no
+cell is added, removed, moved or resized, which sign-off's ``[frozen]``
+``base_layers`` and ``clock_tree`` hold against release 2.1's final DEF. Only
+V1 to V4 and M1 to M5 differ, M1 by the vias that reach the spares' pins;
+V5 and M6 to M9 are release 2.1's. For the chip:
+
+* A quality scorer that reads bits 31:30 of result beats takes release 2.2;
+  one that does not can take either, since releases 1.0 to 2.1 hold zero
+  there.
+* The abstract is release 2.1's: the same outline, pins, pin order, M7
+  reservation and supply straps (``make lf-handoff-checks`` compares its
+  pins and size with release 2.1's committed LEF, and the LEF files are
+  equal).
+* The clock tree is release 2.1's, so are the register clock arrivals. In
+  the Liberty model, counted from the mean arrival, every port budget is met
+  with 4.0 ps left at ``m1_axis_tready`` (release 2.1: 3.3 ps).
+* Setup inside the block is +3.7 ps at SS, the smallest margin of any
+  release, on the flag paths from the read pointer. Hold is +8.3 ps at FF and
+  +25.3 ps at SS, as in release 2.1.
+* Standard-cell power is 33.52, 2.50 and 9.45 mW at full, idle and partial
+  load (release 2.1: 33.39, 2.50 and 9.40), and the block's totals 43.94,
+  3.82 and 13.11 mW (estimates).
+* 380 spares are left: 34 INVx2, 34 BUFx2, 28 NAND2x1, 26 NOR2x1, 24 AND2x2,
+  26 OR2x2, 25 AOI21x1, 27 OAI21x1, 30 XOR2x1, the 84 flip-flops and the 42
+  tie cells. The seven clusters beside each output port are nearly used up
+  (at most two logic cells left in each), so a later ECO at the output ports
+  must reach clusters 60 um west of them. The 24 clusters over the lanes'
+  west logic are untouched.
+* Releases 1.x carry no spare cells, so at 909 ps the flags would need a
+  change of the base layers; none is planned.
+
+.. list-table:: Release 2.2 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/eco/limit_flags/views/``
+     - ``make lf-views``
+   * - LEF abstract
+     - ``views/release_2.2/tania_xeq.lef`` (committed, equal to release 2.1's)
+     - ``make lf-views``, checked by ``make lf-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``, 800 ps
+     - ``views/release_2.2/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make lf-views``, checked by ``make lf-handoff-checks``
+
+``make lf-update-views`` copies the release 2.2 views after a change, and
+``signoff/tania_xeq_1250mhz_limit_flags.toml`` holds the committed copies
+equal to the rebuilt ones.
+
+DRC
+---
+
+Sign-off's DRC checks 66 of the die's 330 windows (9.897 x 9.684 um each) in
+a run, and ``--seed N`` draws others. No draw of any release has found a
+violation. Markers in the 13 rules that stock blocks break too are not judged.
+No release has had every window checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Draws (runs)
+     - Windows checked
+     - Windows never drawn
+   * - 1.0
+     - default and 26 seeded (``drc-draws-2``)
+     - 249
+     - 81, 41 of them at least half under an SRAM macro
+   * - 1.1
+     - default and 45 seeded (``eco-drc-draws-1`` to ``-3``)
+     - 291, every window that the ECO changed among them
+     - 39, 17 under a macro, each listed
+   * - 2.0
+     - default and 4 seeded (``grade-drc-draws-1``)
+     - 167
+     - 163, 65 under a macro
+   * - 2.1
+     - default and 47 seeded (``lp-drc-draws-1`` and ``-2``)
+     - 287
+     - 43, 21 under a macro, each listed
+   * - 2.2
+     - none yet
+     -
+     -
+
+Under a macro the kit has no layout, and only the block's own wiring over the
+macro is there to check. Most of the other unchecked windows lie on the die's
+edge rows and columns. For releases 1.1 and 2.1 no probe of seeds 1 to 80
+drew the windows left. ``make drc-coverage``, ``make eco-drc-all-coverage``
+and ``make lp-drc-all-coverage`` fail while a window is unchecked. The run
+records *DRC draws over the final layout*, *DRC draws over the SRAM clock
+gating ECO*, *The 1.25 GHz grade (release 2.0)* and *The 1.25 GHz grade's
+low-power variant (release 2.1)* give the maps and list the windows.

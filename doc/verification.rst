@@ -50,7 +50,8 @@ Runs
    * - ``test=rows``
      - row lengths 16, 17, 23 and 512, both row parities, mid-row flushes
    * - ``test=saturation``
-     - both output limits, both accumulator limits, rounding at one half
+     - both output limits, both accumulator limits, rounding at one half; in
+       release 2.2 also each limit flag reached exactly, clipped and one short
 
 The twelve runs take under a second together in the simulator.
 
@@ -130,6 +131,30 @@ The restructured filter and L8 term that were tried at placement
 (``grades/1250mhz/trials/filter_and_l8.patch``) passed the same bench,
 coverage and mutant checks, with every mutant drawn in their new logic
 caught, but they are not part of the grade.
+
+Release 2.2: limit flags
+------------------------
+
+Release 2.2's patches (``eco/limit_flags/``) give the model the two flags and
+add directed cases to ``test=saturation``, so the twelve runs stay twelve.
+Two frozen coefficient sets weight a well and its west and east neighbours by
++1.0 or -1.0, so that a corrected channel is exactly the sum of three
+intensities, and rows of (4095, 4095, k, 0) reach, on each channel, 8191 and
+-8192 exactly, clipped above and below, and 8190 and -8191. A third set makes
+readbacks with bits 31:30 at 01, 10 and 11, and readbacks whose channel
+fields read 0x1fff or 0x2000 with the flag bit low. Every result beat is
+compared with the model, flags included, and the beats of these sets also
+with the bench's own plan, which catches a fault that the model and the RTL
+would share. The run fails if any planned value or readback pattern never
+reached the output. With one flag dropped from a copy of the RTL, sign-off's
+bench failed in four runs.
+
+Sign-off's bench, coverage and mutants on the patched sources (runs
+``lf-1`` and CI): all twelve runs pass, lines 742 of 742 and branches 327 of
+329 are covered, and mutants are caught 30 of 30 and 19 of 20 in control
+logic, with release 2.1's survivor. No mutant of the default draw fell on the
+flag lines, so none tested them. ``make lf-bench-checks`` runs the twelve runs
+with the macro clock checks, and all pass.
 
 Known weaknesses
 ----------------

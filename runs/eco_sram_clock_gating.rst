@@ -240,6 +240,10 @@ cells_removed 8, cells_resized 1 (``clkbuf_leaf_15_clk``), cells_moved 17,
 nets_rerouted 135. Fill is not counted: the script takes it out
 and fills again.
 
+Two goals hold the ECO under release 1.0's sign-off figures:
+``clock_power_mw`` at most 6.22 mW (the ECO gave 6.17) and ``power_mw`` at
+most 79.87 mW (64.20).
+
 The ECO's ``files.synth`` is release 1.0's synthesized netlist with the
 patch's eight gates (``scripts/eco_netlist.py``). In run ``eco-0`` it was a
 new synthesis of the patched RTL, which mapped the multipliers differently
@@ -297,24 +301,28 @@ enable. The standard cells' clock saving does not rest on them.
      - SRAMs, 1.0 / 1.1 (estimate)
      - Clock cells, 1.0 / 1.1
      - Other standard cells, 1.0 / 1.1
+     - Internal, switching, leakage, 1.1
      - Target for 1.1
    * - Full (``test=workload``)
      - 56.70 / 41.15
      - 24.81 / 9.30
      - 6.22 / 6.17
      - 25.67 / 25.67
+     - 20.03, 11.74, 0.08
      - at most 45: met
    * - Idle (``test=idle``)
      - 27.15 / 3.62
      - 24.71 / 1.28
      - 1.32 / 1.22
      - 1.12 / 1.12
+     - 1.47, 0.76, 0.11
      - at most 5: met
    * - Partial (``test=partial``)
      - 33.85 / 12.37
      - 24.74 / 3.34
      - 2.49 / 2.40
      - 6.63 / 6.63
+     - 5.74, 3.20, 0.09
      - at most 15: met
 
 Almost all of the saving is the SRAM models' charge on edges without chip

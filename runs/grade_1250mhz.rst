@@ -2,14 +2,16 @@ The 1.25 GHz grade (release 2.0)
 ================================
 
 Release 2.0 is release 1.1's function at 800 ps in release 1.x's outline and
-pins, built anew from synthesis (``make grade-synth`` to ``grade-views`` in
-``build/grade/1250mhz/``). We first ran release 1.1's RTL unchanged with the
-grade's constraints, as the plan asks, to see which path classes the flow
-closes alone. It closed all of them at placement, so the grade applies no RTL
-patch of its own. A restructured filter and L8 term were tried at placement
-all the same and are kept as a trial. Run ``grade-1`` is the grade as
-released: the layout built at commit ``e696c45`` and signed off with
-``--record``, which gave ``SIGNOFF PASS`` with every own check passing.
+pins, built anew from synthesis with constraints of its own
+(``constraints/tania_xeq_1250mhz.func.sdc`` and ``.shift.sdc``) by ``make
+grade-synth`` to ``grade-views`` in ``build/grade/1250mhz/``. We first ran
+release 1.1's RTL unchanged with the grade's constraints, as the plan asks, to
+see which path classes the flow closes alone. It closed all of them at
+placement, so the grade applies no RTL patch of its own. A restructured filter
+and L8 term were tried at placement all the same and are kept as a trial. Run
+``grade-1`` is the grade as released: the layout built at commit ``e696c45``
+and signed off with ``--record``, which gave ``SIGNOFF PASS`` with every own
+check passing.
 
 Slack below is the worst setup slack at SS (0.63 V, 100 C) in mode ``func``,
 with the 5% derates and 27 ps uncertainty, scan flops and clock gates in, in
@@ -252,27 +254,41 @@ mW (the totals and SRAM parts are estimates):
      - SRAMs
      - Standard cells
      - Clock
+     - Internal
+     - Switching
+     - Leakage
      - Release 1.1 total
    * - Full (``test=workload``)
      - 48.85
      - 10.43
      - 38.43
      - 7.96
+     - 24.42
+     - 13.90
+     - 0.10
      - 41.15
    * - Idle (``test=idle``)
      - 4.32
      - 1.32
      - 3.00
      - 1.69
+     - 1.96
+     - 0.90
+     - 0.14
      - 3.62
    * - Partial (``test=partial``)
      - 14.72
      - 3.66
      - 11.07
      - 3.17
+     - 7.14
+     - 3.82
+     - 0.11
      - 12.37
 
-Idle is 7.8% and partial load 28.8% of the standard cells' full-load power.
+Internal, switching and leakage split the standard cells, and the clock
+cells' share is in the first two. Idle is 7.8% and partial load 28.8% of the
+standard cells' full-load power.
 Sign-off's own figure is 75.11 mW, which again adds the limits' assumed
 2.85 and 4.55 mW per macro to the models' own power.
 
@@ -308,6 +324,12 @@ pin, which its smaller insertion and larger budget allowed. The grade's check
 now counts from the mean arrival (``--from-arrival``), as sign-off does; its
 least margin is ``m0_axis_tready`` at 7.0 ps. A chip that does not balance
 the block's insertion would miss the scorer's budget by up to 86 ps.
+
+.. figure:: ../doc/pictures/release_2.0.png
+   :width: 600
+
+   Release 2.0 (run ``grade-1``) with fill cells hidden, in release 1.0's
+   floorplan. Drawn with ``flow/picture.tcl`` by ``make grade-picture``.
 
 What failed or went unchecked
 -----------------------------

@@ -309,7 +309,7 @@ and found its views equal to the committed ones.
    * - Standard-cell clock power, full load
      - 7.96 mW
      - 6.04 mW
-     - met (not above)
+     - met (sign-off goal ``clock_power_mw`` at most 7.96)
    * - Sign-off ``power_mw`` (goal)
      - 75.11 mW
      - 70.06 mW
@@ -335,12 +335,60 @@ Sign-off's cell area is 8,902.5 um2 (release 2.0: 8,837.9), utilization
 54.98%, the starting utilization 52.88% (at most 58), synthesis 47,016 cells
 (46,962), wire 395,754 um (382,642), and the SLVT share 9.0% (6.0%).
 
+``make lp-power-figures`` gave these figures for one block in mW. Internal,
+switching and leakage split the standard cells, and the clock cells' share is
+in the first two.
+
+.. list-table:: Release 2.1 power at TT (run ``lp-1``)
+   :header-rows: 1
+
+   * - Load
+     - Total (estimate)
+     - SRAMs (estimate)
+     - Standard cells
+     - Clock
+     - Internal
+     - Switching
+     - Leakage
+   * - Full (``test=workload``)
+     - 43.82
+     - 10.43
+     - 33.39
+     - 6.04
+     - 20.44
+     - 12.83
+     - 0.12
+   * - Idle (``test=idle``)
+     - 3.82
+     - 1.32
+     - 2.50
+     - 1.21
+     - 1.50
+     - 0.84
+     - 0.15
+   * - Partial (``test=partial``)
+     - 13.06
+     - 3.66
+     - 9.40
+     - 2.34
+     - 5.78
+     - 3.50
+     - 0.13
+
+.. figure:: ../doc/pictures/release_2.1.png
+   :width: 600
+
+   Release 2.1 (run ``lp-1``) with fill cells hidden, in release 1.0's
+   floorplan. Drawn with ``flow/picture.tcl`` by ``make lp-picture``.
+
 Power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make power-breakdown`` on the final layout with sign-off's TT extraction
 and the workload run's activity, beside ``make power-breakdown-release-2.0``
-(mW, both lanes; parts sum to 33.392 mW, 0.001 mW under the timer's total):
+(mW, both lanes; parts sum to 33.392 mW, 0.001 mW under the timer's total).
+The timer adds both supply groups of the kit's clock-pin tables, and the
+breakdown takes its figures as they are:
 
 .. list-table:: Standard-cell power by unit, full load
    :header-rows: 1

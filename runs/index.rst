@@ -8,9 +8,11 @@ fast corner. Placement figures use the placer's parasitic estimate and ideal
 clocks. Area is the cell, tap and macro area in um2 (utilization times core
 area). A dash means the stage did not reach that figure. ``signoff.csv`` holds
 the figures of the last ``signoff run --record`` of each configuration (runs
-``final-1``, ``eco-1`` and ``grade-1``), written by that command. Rows from
-``grade-trial-1`` on are at the 1.25 GHz grade's 800 ps, but for the DRC
-draws on release 1.1.
+``final-1``, ``eco-1``, ``grade-1``, ``lp-1`` and ``lf-1``), written by that
+command.
+Rows from ``grade-trial-1`` on are at the 1.25 GHz grade's 800 ps, but for
+the DRC draws on release 1.1 and the figures of releases 1.0 and 1.1 in the
+release runs.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +387,96 @@ draws on release 1.1.
      - 0
      - 16,368
      - :doc:`grade_low_power`
+   * - lf-trial-1
+     - uncommitted, on the layout of ``lp-1``
+     - release 2.2's edit step alone, one U/V form and the nearest spares;
+       timed with placement parasitics
+     - -376 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-2
+     - uncommitted, on the layout of ``lp-1``
+     - release 2.2 to GDS: taps ahead of the hold buffers, spares traded by
+       half-perimeter; the flow's final report
+     - -121.7
+     - -238.8
+     - -
+     - 0
+     - -
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-3
+     - uncommitted, on the layout of ``lp-1``
+     - release 2.2 to GDS: the two forms with XOR2 and INV, single-kind gates
+       first, bit 13 buffered; the project's timing
+     - -48.8
+     - -
+     - -
+     - 0
+     - -
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-4
+     - uncommitted, on the layout of ``lp-1``
+     - release 2.2 to GDS and views, sign-off: SIGNOFF FAIL, setup at SS and
+       ``frozen`` (M1 named in ``layers``); spares by a delay estimate
+     - -21.5 (sign-off)
+     - -46.5
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-5
+     - uncommitted, on the layout of ``lp-1``
+     - as ``lf-trial-4`` with timed trials of the spares, sign-off's slack
+       check alone
+     - -6.0 (sign-off)
+     - -6.0
+     - +8.3 (sign-off)
+     - 0
+     - -
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-6
+     - ``3d0266b``
+     - with repeaters, sign-off: SIGNOFF PASS; an undone trial could drop a
+       repeater's loads unscored, fixed after
+     - +3.1 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-trial-7
+     - ``a379ebd``
+     - trials with repeaters kept exact, sign-off: setup at SS missed, run
+       stopped
+     - -0.8 (sign-off)
+     - -0.8
+     - -
+     - 0
+     - -
+     - 16,368
+     - :doc:`eco_limit_flags`
+   * - lf-1
+     - ``ff59e2e``, views ``4d5e961``
+     - release 2.2 to GDS and views, sign-off with ``--record``: all but
+       ``rebuilt`` (views of ``lf-trial-7``) pass, ``rebuilt`` passes on the
+       renewed views; proofs, taps, spare, own, power and hand-off checks
+       pass; 0 cells added, removed, resized or moved, 204 nets rerouted
+     - +3.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`eco_limit_flags`
    * - lp-drc-draws-1
      - layout of ``lp-1``
      - DRC alone on release 2.1, release 1.1's 14 seeds and 11 more kept

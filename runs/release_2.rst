@@ -52,6 +52,16 @@ integration notes:
 Figures marked * include the SRAM macros and are estimates. The built LEF
 equals the committed one byte for byte.
 
+.. figure:: ../doc/pictures/final.png
+   :width: 600
+
+   The routed layout of ``release-2``, the same as ``final-1``'s, with fill
+   cells hidden. Lane 0 is in the south half and lane 1 in the north, each
+   with its three line buffers and its coefficient store along the outer
+   edge. Drawn by ``make picture-final`` from ``flow/picture.tcl``. Release
+   1.1 changes a few dozen cells of this layout and would look the same at
+   this scale.
+
 Not run here: the twelve seeded DRC draws (``runs/drc_draws.rst``), which
 ran on the same layout beside it, and CI, which ran separately on the same
 commit in a clean clone (8 of 8 steps passed in 9 minutes).
