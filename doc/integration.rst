@@ -703,15 +703,18 @@ No release has had every window checked:
      - 287
      - 43, 21 under a macro, each listed
    * - 2.2
-     - none yet
-     -
-     -
+     - default and 7 seeded (``lf-drc-draws-1``)
+     - every one of the 53 windows that the ECO changed; the others keep
+       release 2.1's record, their geometry being equal
+     - as release 2.1
 
 Under a macro the kit has no layout, and only the block's own wiring over the
 macro is there to check. Most of the other unchecked windows lie on the die's
 edge rows and columns. For releases 1.1 and 2.1 no probe of seeds 1 to 80
 drew the windows left. ``make drc-coverage``, ``make eco-drc-all-coverage``
-and ``make lp-drc-all-coverage`` fail while a window is unchecked. The run
+and ``make lp-drc-all-coverage`` fail while a window is unchecked, and ``make
+lf-drc-coverage`` while a window that release 2.2 changed is. The run
 records *DRC draws over the final layout*, *DRC draws over the SRAM clock
 gating ECO*, *The 1.25 GHz grade (release 2.0)* and *The 1.25 GHz grade's
-low-power variant (release 2.1)* give the maps and list the windows.
+low-power variant (release 2.1)* and *Limit flags ECO (release 2.2)* give the
+maps and list the windows.

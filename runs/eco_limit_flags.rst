@@ -382,9 +382,57 @@ lf-drc-windows``). No cell differs, so the other windows hold the same
 geometry as release 2.1's and keep its record. 53 windows changed, all
 along the east edge from rows 2 to 12, and none is among the 43 windows that
 no draw of release 2.1 reached, so no route had to be kept out of one.
-Sign-off's default draw checked 15 of them, and seven seeds of release 2.1's
-draws (39, 24, 9, 3, 23, 25 and 40), picked greedily from the windows each
-drew, reach the other 38.
+Sign-off's default draw of ``lf-1`` checked 15 of them, and seven seeds of
+release 2.1's draws (39, 24, 9, 3, 23, 25 and 40), picked greedily from the
+windows each drew there, reach the other 38. ``make lf-drc-draws`` ran the
+seven on ``lf-1``'s GDS (run ``lf-drc-draws-1``), each with its own
+``--out``, beside the release run and CI. Every draw was clean. Five of the
+seeds and the default draw placed their windows on release 2.2's GDS as on
+release 2.1's; seeds 24 and 23 placed theirs elsewhere, so a seed's windows
+follow the GDS as well as the die. The eight draws still reached every
+changed window, and ``make lf-drc-coverage`` checked all 53:
+
+.. code-block:: text
+
+   draw limit_flags: 66 windows placed, 0 unplaced; drc_violations 0, stock markers 31299; changed windows 15
+   draw lf_drc_39: 66 windows placed, 0 unplaced; drc_violations 0, stock markers 29950; changed windows 20
+   checked 53 of 53 changed windows in 8 draws
+
+.. code-block:: text
+
+   changed wiring, north row first (nets that touch a window, 9 for nine or more)
+     ......................
+     ......................
+     ..................1299
+     ................459999
+     ................518999
+     ..............99989999
+     ..................3931
+     ...................3..
+     ...................3..
+     .............498899963
+     .................99999
+     .................29999
+     ..................2571
+     ......................
+     ......................
+
+   draws that checked each changed window
+     ......................
+     ......................
+     ..................1141
+     ................234133
+     ................312142
+     ..............13224251
+     ..................4311
+     ...................4..
+     ...................1..
+     .............442244341
+     .................53531
+     .................42321
+     ..................1111
+     ......................
+     ......................
 
 What failed or went unchecked
 -----------------------------

@@ -513,6 +513,18 @@ release runs.
      - 0
      - -
      - :doc:`grade_low_power`
+   * - lf-drc-draws-1
+     - layout of ``lf-1``
+     - DRC alone on release 2.2, seven seeds of release 2.1's draws; every
+       draw clean; with the default draw, all 53 windows that the ECO changed
+       checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_limit_flags`
    * - release-6-stopped
      - ``d586e8f``, clean clone
      - make signoff with ``--release``: SIGNOFF PASS for releases 1.0 and

@@ -36,8 +36,9 @@ $(LF_DRC_DIR)/windows.txt: $(call hashed,$(LF_START_DEF) $(LF_FINAL_DEF) scripts
 	status=$$?; cat $(@D)/windows.log; exit $$status
 
 # seeded draws, each alone in its own folder
-# A seed draws the same windows on every GDS of this die, so the seeds are those of release 2.1's
-# draws that together reach every changed window the default draw misses, picked greedily.
+# The seeds are those of release 2.1's draws that together reached every changed window that the
+# default draw misses, picked greedily. Most seeds draw the same windows on release 2.2's GDS, but
+# not every one, so make lf-drc-coverage judges the draws themselves.
 LF_DRC_SEEDS ?= 39 24 9 3 23 25 40
 LF_DRC_DRAW_DIRS := $(foreach seed,$(LF_DRC_SEEDS),build/signoff/lf_drc_$(seed))
 

@@ -51,7 +51,7 @@ The [integration notes][i] give what the chip sees of each release, and
 | Cells added, removed, resized, moved | 0 in 2.2 | - | - | - | - | 0, 0, 0, 0 (204 nets rerouted) |
 | Port budget margin, Liberty, from the mean arrival (ps) | not below 3.3 in 2.2 | - | - | 7.0 | 3.3 | 4.0 |
 | Scan flops in 8 chains, reset | every flop, no unknown output | 12,297, clean | 12,297, clean | 12,297, clean | 12,307, clean | 12,307, clean |
-| DRC windows checked, violations | 330, 0 | 249, 0 | 291, 0 | 167, 0 | 287, 0 | not yet measured |
+| DRC windows checked, violations | 330, 0 | 249, 0 | 291, 0 | 167, 0 | 287, 0 | the 53 it changed, 0; the rest as 2.1 |
 
 Slack, wells and gated flops have minimum limits, the rest maxima or goals.
 The five columns come from runs `release-2` (commit `e94edaf`), `eco-1`
@@ -83,6 +83,9 @@ in release runs from a fresh clone. Release 2.2 has not been signed off.
 - Release 2.1's operand delay proof compares `window` from the first well on, and equivalence was undecided ([variant][lp], Sources and proof).
 - Release 2.1's placement left L2 and L8 short, closed after the tree ([variant][lp], Placement and the first build).
 - The power breakdowns split shared cells evenly among units ([variant][lp], Power by unit and kind).
+- Release 2.2 keeps +3.7 ps of setup at SS, on its flag paths, the smallest margin of any release; the project's own timing of those paths reads 9 ps lower than sign-off's ([limit flags][lf], The flag path).
+- Release 2.2's seven clusters of spares beside each output port are nearly used up ([integration notes][i], Release 2.2).
+- No mutant of release 2.2's default draw fell on the flag logic ([verification][v], Release 2.2).
 
 ## Building and testing
 
@@ -96,15 +99,18 @@ their bad cases (`tests/cases/`). `scripts/ci.sh` lists the steps, and the
 last line reads `N passed, N failed`.
 
 `make signoff` builds release 1.0 to GDS and views, release 1.1 on its
-database and release 2.1 from synthesis, and signs off each with the
-project's own, power and hand-off checks. It rebuilds release 2.0's views to
+database, release 2.1 from synthesis and release 2.2 on release 2.1's
+database, and signs off each with the project's own, power and hand-off
+checks. It rebuilds release 2.0's views to
 compare them with the committed ones (`make grade-signoff` signs off 2.0
 alone), and fails if anything fails. `make signoff SIGNOFF_FLAGS=--release`
 is the release run, in which nothing may be open.
 
 Stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`
-and `views`, with the prefix `grade-` for release 2.0 and `lp-` for 2.1, and
-`make eco-synth`, `eco-route`, `eco-final` and `eco-views` for release 1.1.
+and `views`, with the prefix `grade-` for release 2.0 and `lp-` for 2.1.
+Release 1.1 has `make eco-synth`, `eco-route`, `eco-final` and `eco-views`,
+and release 2.2 `make lf-route`, `lf-final` and `lf-views` (`make lf-signoff`
+signs it off alone).
 A stage runs again when its inputs' content changes. `build/` may be a link
 to a cache folder, and a clean checkout builds it from scratch.
 
@@ -124,3 +130,4 @@ the GDS.
 [e]: runs/eco_sram_clock_gating.rst
 [g]: runs/grade_1250mhz.rst
 [lp]: runs/grade_low_power.rst
+[lf]: runs/eco_limit_flags.rst
