@@ -59,6 +59,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the ECO's own changed nets (changed_nets.txt of the edit step): tapped nets, flag and repeater
+# nets, and the tie nets of the wired spares
+[[goal]]
+figure = "nets_rerouted"
+max = 204
+
 # release 2.1's hold target
 [[goal]]
 figure = "hold_slack_func_FF_ns"
