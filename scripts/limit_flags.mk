@@ -7,6 +7,11 @@ LF_DIR := $(BUILD)/eco/$(LF)
 LF_CONFIG := signoff/tania_xeq_1250mhz_$(LF).toml
 LF_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(LP)/*.patch)) $(sort $(wildcard eco/$(LF)/*.patch))
 LF_DESIGN := $(LF_DIR)/design.json
+LF_SYNTH_NETLIST := $(LF_DIR)/netlist/tania_xeq.v
+LF_SIGNOFF_RUN := $(BUILD)/signoff/$(LF)
+
+# The tool steps come first, since the rules below name their stages as prerequisites.
+include tools/limit_flags.mk
 
 .PHONY: lf-sources
 lf-sources: $(LF_DESIGN)
@@ -17,7 +22,6 @@ $(LF_DESIGN): $(call hashed,$(FROZEN_SOURCES) $(LF_PATCHES) scripts/eco_sources.
 
 # ECO netlist: release 2.1's final netlist with the ECO's pin edits, which sign-off takes as
 # files.synth
-LF_SYNTH_NETLIST := $(LF_DIR)/netlist/tania_xeq.v
 .PHONY: lf-synth
 lf-synth: $(LF_SYNTH_NETLIST)
 $(LF_SYNTH_NETLIST): $(call hashed,$(LP_RESULTS)/6_final.v scripts/lf_netlist.py) $(LF_ROUTE_ODB)
@@ -33,7 +37,6 @@ lf-update-views: $(LF_VIEWS)
 # sign-off of release 2.2, then its proofs, spares, flag path timing, own checks, power figures
 # and hand-off checks
 # Everything runs whatever fails before it, and the target fails if anything failed.
-LF_SIGNOFF_RUN := $(BUILD)/signoff/$(LF)
 LF_OWN_CHECKS = CHECK_NETLIST=$(LF_RESULTS)/6_final.v CHECK_DEF=$(LF_RESULTS)/6_final.def \
     SYNTH_NETLIST=$(LF_SYNTH_NETLIST) DESIGN_JSON=$(LF_DESIGN) CHECKS_DIR=$(LF_DIR)/checks \
     MACRO_MODELS="$(LF_DIR)/src/sim/fakeram_256x64.sv $(LF_DIR)/src/sim/fakeram7_64x256.sv" \
@@ -84,4 +87,3 @@ lf-bench-checks: $(LF_DESIGN)
 	$(MAKE) --no-print-directory eco-bench-checks ECO_DIR=$(LF_DIR) ECO_DESIGN=$(LF_DESIGN) \
 	    ECO_PATCHES="$(LF_PATCHES)" ECO_BENCH_DIR=$(LF_DIR)/bench_checks
 
-include tools/limit_flags.mk
