@@ -550,3 +550,28 @@ release runs.
      - 0
      - 16,047 / 16,053 / 16,368
      - :doc:`release_6`
+   * - release-7-stopped
+     - ``d463bc7``, clean clone
+     - make signoff with ``--release``: SIGNOFF PASS for releases 1.0, 1.1
+       and 2.1, every own, hand-off and spare cell check passes, release 2.0's
+       views equal; release 2.2 not built, its ECO netlist rule ran ahead of
+       the ECO (include order, fixed at ``6bcf74c``)
+     - +37.3 / +37.3 / +19.4 (sign-off)
+     - 0
+     - +7.9 / +8.1 / +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,047 / 16,053 / 16,368
+     - :doc:`release_7`
+   * - lf-release-1
+     - ``6bcf74c``, working build without release 2.2's folders
+     - make lf-signoff with ``--release`` from release 2.1's database:
+       SIGNOFF PASS, nothing open; ECO edits and routed DEF equal to
+       ``lf-1``'s
+     - +3.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,368
+     - :doc:`release_7`

@@ -24,7 +24,7 @@ coefficient store on the outer edge.*
 | 1.1 | 909 ps | 1.0 with each SRAM clock gated by its chip enable, an ECO on 1.0's routed database | [ECO](runs/eco_sram_clock_gating.rst), [release run](runs/release_4.rst) |
 | 2.0 | 800 ps | 1.1's function, outline and pins, built anew from synthesis | [grade](runs/grade_1250mhz.rst), [release run](runs/release_5.rst) |
 | 2.1 | 800 ps | 2.0 with less power, fewer hold cells and 504 spare cells, the chip's block at 1.25 GHz | [variant](runs/grade_low_power.rst), [release run](runs/release_6.rst) |
-| 2.2 | 800 ps | 2.1 with two limit flags in bits 31:30 of result beats, a metal-only ECO on 2.1's routed database from its spare cells | [ECO](runs/eco_limit_flags.rst) |
+| 2.2 | 800 ps | 2.1 with two limit flags in bits 31:30 of result beats, a metal-only ECO on 2.1's routed database from its spare cells | [ECO](runs/eco_limit_flags.rst), [release run](runs/release_7.rst) |
 
 The RTL is frozen at commit `0888f00` ([RTL freeze](runs/rtl_freeze.rst)).
 The [integration notes][i] give what the chip sees of each release, and
@@ -64,7 +64,10 @@ paths through the SRAMs.
 
 Only `SIGNOFF PASS` from the installed `signoff` command counts as signed
 off. Releases 1.0, 1.1, 2.0 and 2.1 have it with `--release` and nothing open
-in release runs from a fresh clone. Release 2.2 has not been signed off.
+in release runs from a fresh clone. Release 2.2 has it with `--release` from release 2.1's database (run
+`lf-release-1`); the whole release run `release-7-stopped` signed off 1.0,
+1.1 and 2.1 with `--release` but stopped before release 2.2 on a make
+ordering fault, fixed since ([release run](runs/release_7.rst)).
 
 ## Open
 
@@ -83,6 +86,7 @@ in release runs from a fresh clone. Release 2.2 has not been signed off.
 - Release 2.1's operand delay proof compares `window` from the first well on, and equivalence was undecided ([variant][lp], Sources and proof).
 - Release 2.1's placement left L2 and L8 short, closed after the tree ([variant][lp], Placement and the first build).
 - The power breakdowns split shared cells evenly among units ([variant][lp], Power by unit and kind).
+- No whole release run has signed off release 2.2 beside the others; it has `SIGNOFF PASS` with `--release` from release 2.1's database ([release run](runs/release_7.rst)).
 - Release 2.2 keeps +3.7 ps of setup at SS, on its flag paths, the smallest margin of any release; the project's own timing of those paths reads 9 ps lower than sign-off's ([limit flags][lf], The flag path).
 - Release 2.2's seven clusters of spares beside each output port are nearly used up ([integration notes][i], Release 2.2).
 - No mutant of release 2.2's default draw fell on the flag logic ([verification][v], Release 2.2).
