@@ -28,8 +28,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 $outputs
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
-# m0/m1_axis_tready reach the output registers' load enables in the same cycle, which this
-# input delay covers like any other input.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -37,6 +35,10 @@ set outside [at_mean_arrival clk]
 # The abutting extraction block speeds up with this block, so the inputs keep 40.2% of the period.
 set_input_delay {*}$outside -max [expr {0.402 * 800}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# m0/m1_axis_tready come from the quality scorer, across the same channel as the outputs, so they
+# keep the block specification's 365 ps rather than a share of the period.
+set_input_delay {*}$outside -max 365 [get_ports {m0_axis_tready m1_axis_tready}]
 
 # output streams and scan
 # The quality scorer sits across a channel whose wire delay does not scale with the clock, so the
