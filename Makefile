@@ -179,6 +179,9 @@ include scripts/grade.mk
 # release 2.1: the grade's low-power variant
 include scripts/low_power.mk
 
+# release 2.3: release 2.2's function with the reset repair, built anew on release 2.1's flow
+include scripts/release_2_3.mk
+
 # release 2.2: limit flags by metal-only ECO on release 2.1
 include scripts/limit_flags.mk
 include scripts/limit_flags_drc.mk
