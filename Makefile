@@ -173,6 +173,9 @@ include scripts/eco.mk
 include scripts/eco_tests.mk
 include tools/eco.mk
 
+# release 1.2: the reset hold ECO on release 1.1
+include scripts/reset_hold.mk
+
 # release 2.0: the 1.25 GHz grade
 include scripts/grade.mk
 
