@@ -372,7 +372,8 @@ def read_sdc(path):
     text = re.sub(r"\\\n", " ", text)
     variables = {}
     found = {"clock": None, "period": None, "uncertainty": None, "input_delay": None, "output_delay": None,
-             "load": None, "clock_transition": None, "data_transition": None, "driving_cell": False}
+             "load": None, "clock_transition": None, "data_transition": None, "driving_cell": False,
+             "input_delay_ports": {}}
 
     def value(word, line):
         word = word.strip()
@@ -425,7 +426,14 @@ def read_sdc(path):
             store("uncertainty", value(amount.group(1), line), line)
         elif command in ("set_input_delay", "set_output_delay"):
             maximum = option(line, "-max")
-            if maximum:
+            ports = re.search(r"\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\s*\]\s*$", line)
+            if ports and command == "set_input_delay" and maximum:
+                # a later delay on named ports overrides the one on every input
+                for port in ports.group(1).strip("{}").split():
+                    found["input_delay_ports"][port] = value(maximum, line)
+            elif ports:
+                raise CheckError(f"{path}: {command} on named ports is not handled: {line}")
+            elif maximum:
                 store(command[4:], value(maximum, line), line)
             elif "-min" not in words:
                 store(command[4:], value(words[-2], line), line)
@@ -617,6 +625,12 @@ def main():
             fixed_output["total_output_net_capacitance"] = sdc["load"] * model.load_scale
         input_budget = (period - uncertainty - sdc["input_delay"]) * model.time_scale
         output_budget = (period - uncertainty - sdc["output_delay"]) * model.time_scale
+        port_budgets = {port: (period - uncertainty - delay) * model.time_scale
+                        for port, delay in sdc["input_delay_ports"].items()}
+        unknown = sorted(set(port_budgets) - set(inputs))
+        if unknown:
+            print(f"FAIL budgets: the SDC delays inputs that {label} does not have: {', '.join(unknown)}")
+            return 1
 
         # From the mean arrival, an input's setup arc grows by the arrival and an output's
         # clock-to-output arc shrinks by it.
@@ -633,6 +647,9 @@ def main():
         print(f"budgets: input setup arc within {period:g} - {uncertainty:g} - {sdc['input_delay']:g} = "
               f"{input_budget:g} ps, output clock-to-output arc within {period:g} - {uncertainty:g} - "
               f"{sdc['output_delay']:g} = {output_budget:g} ps")
+        for port, budget in sorted(port_budgets.items()):
+            print(f"budgets: {port} setup arc within {period:g} - {uncertainty:g} - "
+                  f"{sdc['input_delay_ports'][port]:g} = {budget:g} ps")
         if arguments.transition is not None:
             transitions = f"{arguments.transition:g} ps (--transition)"
         elif sdc["clock_transition"] is not None or sdc["data_transition"] is not None:
@@ -644,7 +661,7 @@ def main():
         groups = {}
         for port in inputs + outputs:
             kinds = ("setup_rising",) if port in inputs else ("rising_edge",)
-            budget = input_budget if port in inputs else output_budget
+            budget = port_budgets.get(port, input_budget) if port in inputs else output_budget
             fixed = fixed_check if port in inputs else fixed_output
             worst = None
             for kind in kinds:
@@ -659,11 +676,12 @@ def main():
             margin = budget - worst[0] + shift[expected[port]]
             name = group_of(port)
             if name not in groups:
-                groups[name] = {"direction": expected[port], "bits": 0, "worst": None, "margin": None, "entry": ""}
+                groups[name] = {"direction": expected[port], "bits": 0, "worst": None, "margin": None, "entry": "",
+                                "budget": budget}
             record = groups[name]
             record["bits"] += 1
             if record["margin"] is None or margin < record["margin"]:
-                record.update(worst=worst[0], margin=margin, entry=worst[1])
+                record.update(worst=worst[0], margin=margin, entry=worst[1], budget=budget)
             if margin < 0:
                 moved = f", {-shift[expected[port]]:+.1f} ps from the clock pin to the mean arrival" if arguments.from_arrival else ""
                 failures.append(f"FAIL budget: {port} {'setup' if port in inputs else 'clock-to-output'} "
@@ -672,7 +690,7 @@ def main():
         print()
         print(f"{'port group':<16} {'dir':<4} {'bits':>4} {'worst arc':>10} {'budget':>7} {'margin':>7}  entry")
         for name, record in groups.items():
-            budget = input_budget if record["direction"] == "input" else output_budget
+            budget = record["budget"]
             print(f"{name:<16} {record['direction'][:3]:<4} {record['bits']:>4} {record['worst']:>10.1f} "
                   f"{budget:>7g} {record['margin']:>7.1f}  {record['entry']}")
         print()

@@ -53,6 +53,10 @@ check-liberty-cases:
 	status=$$?; cat $(HANDOFF_DIR)/late_clock.txt; test $$status -eq 1
 	@$(call expect_line,$(HANDOFF_DIR)/late_clock.txt,'^FAIL budget: din.0. setup 50.0 ps. +480.0 ps from the clock pin',late clock)
 	@! grep -q '^FAIL budget: dout' $(HANDOFF_DIR)/late_clock.txt || { echo "late clock: dout not moved by the arrival"; exit 1; }
+	@python3 scripts/check_liberty.py --sdc $(LIBERTY_CASES)/port_delay.sdc --liberty $(LIBERTY_CASES)/bad_model.lib \
+	    --rtl $(LIBERTY_CASES)/case_top.sv --top xeq_case --budgets > $(HANDOFF_DIR)/port_delay.txt; \
+	status=$$?; cat $(HANDOFF_DIR)/port_delay.txt; test $$status -eq 1
+	@$(call expect_line,$(HANDOFF_DIR)/port_delay.txt,'^FAIL budget: din.0. setup 50.0 ps is over its 22 ps budget',port delay)
 	@echo "check-liberty-cases: the check fails on each bad model"
 
 # The scan shift check's own bad case, a flop skipped in chain 5, must also break the description.
