@@ -15,7 +15,7 @@ R23_DRC_SEEDS ?= 2 3 4 5
 R23_MAKE = $(MAKE) --no-print-directory GRADE=$(R23) GRADE_RELEASE=2.3 GRADE_DRC_NAME=r23_drc \
     GRADE_PATCHES="$(R23_PATCHES)" GRADE_DRC_SEEDS="$(R23_DRC_SEEDS)" \
     GRADE_FLOORPLAN_HOOKS="flow/low_power_floorplan.tcl flow/operand_delay_branches.tcl" \
-    GRADE_PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl" \
+    GRADE_PLACE_HOOKS="flow/low_power_global_place.tcl flow/spare_cells.tcl flow/scan_enable_gates.tcl" \
     GRADE_CTS_HOOKS="flow/low_power_cts.tcl flow/clock_gate_groups.tcl" \
     GRADE_GRT_HOOKS=flow/low_power_global_route.tcl \
     GRADE_CHECKS="grade-check-layout grade-sram-clocks grade-own-checks grade-power-figures grade-handoff-checks grade-spare-cells"
