@@ -72,3 +72,46 @@ r12-handoff-checks: $(RH_VIEWS)
 r12-update-views: $(RH_VIEWS)
 	@mkdir -p views/release_1.2
 	cp $(RH_VIEWS_DIR)/tania_xeq.lef $(RH_VIEWS_DIR)/tania_xeq_ss.lib $(RH_VIEWS_DIR)/tania_xeq_ff.lib views/release_1.2/
+
+# The ECO netlist script on a made-up netlist: the good edits pass, and each bad edit file fails
+# with the line of its .expected file.
+RH_NETLIST_CASES := tests/cases/reset_hold_netlist
+RH_NETLIST_CASES_DIR := $(BUILD)/checks/cases/reset_hold_netlist
+.PHONY: r12-netlist-cases
+r12-netlist-cases:
+	@rm -rf $(RH_NETLIST_CASES_DIR)
+	@mkdir -p $(RH_NETLIST_CASES_DIR)
+	@status=0; \
+	for edits in $(RH_NETLIST_CASES)/*.edits; do \
+	    name=$$(basename $$edits .edits); \
+	    python3 scripts/reset_hold_netlist.py --netlist $(RH_NETLIST_CASES)/netlist.v --edits $$edits \
+	        --output $(RH_NETLIST_CASES_DIR)/$$name.v > $(RH_NETLIST_CASES_DIR)/$$name.txt; \
+	    result=$$?; \
+	    expected=$$(cat $(RH_NETLIST_CASES)/$$name.expected); \
+	    if ! grep -q -F -- "$$expected" $(RH_NETLIST_CASES_DIR)/$$name.txt; then \
+	        echo "r12-netlist-cases: $$name did not print: $$expected"; status=1; \
+	    elif [ $$name = good ] && [ $$result -ne 0 ]; then \
+	        echo "r12-netlist-cases: good failed"; status=1; \
+	    elif [ $$name != good ] && [ $$result -eq 0 ]; then \
+	        echo "r12-netlist-cases: $$name passed"; status=1; \
+	    else \
+	        echo "r12-netlist-cases: $$name: $$(cat $(RH_NETLIST_CASES_DIR)/$$name.txt)"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# seeded DRC draws on the ECO layout, each alone in its own folder, and the windows whose wiring
+# the ECO changed, with the draws that checked them
+# Seeds 4 and 22 were chosen from probes of seeds 2 to 25 on release 1.2's GDS, as the draws that
+# take the three windows of the ECO's gates that the default draw leaves (runs/eco_reset_hold.rst).
+RH_DRC_SEEDS ?= 4 22
+RH_DRC_DRAW_DIRS := $(foreach seed,$(RH_DRC_SEEDS),$(BUILD)/signoff/r12_drc_$(seed))
+.PHONY: r12-drc-draws r12-drc-coverage
+r12-drc-draws: $(addsuffix /report.json,$(RH_DRC_DRAW_DIRS))
+
+$(BUILD)/signoff/r12_drc_%/report.json: $(RH_FINAL_GDS)
+	$(call drc_draw,$(RH_CONFIG),$*,$(@D))
+
+r12-drc-coverage: r12-drc-draws
+	$(ECO_WINDOWS) --wiring --before $(ECO_RESULTS)/6_final.def --after $(RH_RESULTS)/6_final.def \
+	    $(addprefix --lef ,$(ECO_CELL_LEFS)) $(RH_SIGNOFF_RUN) $(RH_DRC_DRAW_DIRS)
