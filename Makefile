@@ -104,24 +104,17 @@ check-layout: $(FLOORPLAN_DEF) $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/tania_xeq.toml --early $(PLACE_DEF)
 
-# sign-off of release 1.0 from its sources, then of the SRAM clock gating ECO on its database, then
-# of the 1.25 GHz grade's low-power variant (release 2.1) from its own synthesis, then of the limit
-# flag ECO on release 2.1's database (release 2.2), each followed by the project's own checks;
-# release 2.0, which release 2.1 replaces, has its views rebuilt and compared with the committed ones
-# Everything runs whatever the verdicts, and the target fails if anything fails. The release run
-# is make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
+# sign-off of the two releases that the chip takes: release 1.2, the reset hold ECO on release
+# 1.1's database (which the build makes from release 1.0's), and release 2.3 from its own
+# synthesis, each followed by the project's own, power and hand-off checks
+# Both run whatever the verdicts, and the target fails if anything fails. The release run is
+# make signoff SIGNOFF_FLAGS=--release, which allows nothing open.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(VIEWS)
-	signoff run signoff/tania_xeq.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
-	status=$$?; \
-	$(MAKE) own-checks own-checks-cases POWER_SPEF=$(BUILD)/signoff/full/parasitics/TT.spef || status=1; \
-	$(MAKE) power-figures power-figures-cases || status=1; \
-	$(MAKE) handoff-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
-	$(MAKE) lf-signoff || status=1; \
-	$(MAKE) grade-views-check || status=1; \
+signoff:
+	@status=0; \
+	$(MAKE) r12-signoff || status=1; \
+	$(MAKE) r23-signoff || status=1; \
 	exit $$status
 
 include tools/tools.mk
@@ -185,9 +178,6 @@ include scripts/low_power.mk
 # release 2.3: release 2.2's function with the reset repair, built anew on release 2.1's flow
 include scripts/release_2_3.mk
 
-# release 2.2: limit flags by metal-only ECO on release 2.1
-include scripts/limit_flags.mk
-include scripts/limit_flags_drc.mk
 
 # the variant's operand delay proof, spare cells, power by unit and kind, and hold cells by cause
 include scripts/operand_delay.mk

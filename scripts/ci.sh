@@ -55,30 +55,21 @@ finish_steps() {
     background=()
 }
 
-# sources, bench, coverage and mutants of release 1.0, release 1.1, the 1.25 GHz grade, its
-# low-power variant and the limit flag ECO on it, side by side
-step eco-sources make eco-sources
-step grade-sources make grade-sources
-step lp-sources make lp-sources
-step lf-sources make lf-sources
+# sources, bench, coverage and mutants of the frozen RTL and of releases 1.2 and 2.3, side by side
+step r12-sources make r12-sources
+step r23-sources make r23-sources
 start_step function signoff run signoff/tania_xeq.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
-start_step eco-function signoff run signoff/tania_xeq_sram_clock_gating.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/signoff/ci-eco-function
-start_step grade-function signoff run signoff/tania_xeq_1250mhz.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/signoff/ci-grade-function
-start_step lp-function signoff run signoff/tania_xeq_1250mhz_low_power.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/signoff/ci-lp-function
-start_step lf-function signoff run signoff/tania_xeq_1250mhz_limit_flags.toml --only lock,design,bench,coverage,mutants \
-    -j 4 --out build/signoff/ci-lf-function
+start_step r12-function signoff run signoff/tania_xeq_reset_hold.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-r12-function
+start_step r23-function signoff run signoff/tania_xeq_1250mhz_release_2_3.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci-r23-function
 finish_steps
 
-# release 1.1 and the grade: the macro clock checks in every bench run, and those checks, the SRAM
+# releases 1.2 and 2.3: the macro clock checks in every bench run, and those checks, the SRAM
 # clock comparison and the grade's SRAM clock and pin checks on their bad inputs
-step eco-bench-checks make eco-bench-checks
-step grade-bench-checks make grade-bench-checks
-step lp-bench-checks make lp-bench-checks
-step lf-bench-checks make lf-bench-checks
+step r12-bench-checks make r12-bench-checks
+step r23-bench-checks make r23-bench-checks
 step eco-assertion-cases make eco-assertion-cases
 step sram-clocks-cases make sram-clocks-cases
 
@@ -103,11 +94,10 @@ step liberty-cases make check-liberty-cases
 # the DRC window coverage script on its made-up die and bad inputs
 step drc-windows-cases make drc-windows-cases
 step eco-windows-cases make eco-windows-cases
-step lf-windows-cases make lf-windows-cases
-
-# the limit flag ECO's edit step stopping on each made-up bad database, and passing on the good one
-step lf-eco-cases make lf-eco-cases
 step eco-drc-all-coverage-cases make eco-drc-all-coverage-cases
+
+# release 1.2's netlist script on its made-up netlist and bad edits
+step r12-netlist-cases make r12-netlist-cases
 
 # the spare cell, power breakdown and hold cause scripts on their bad inputs
 step spare-cells-cases make spare-cells-cases
