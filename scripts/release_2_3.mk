@@ -10,7 +10,7 @@ R23 := 1250mhz_release_2_3
 R23_DIR := build/grade/$(R23)
 R23_RESULTS := $(R23_DIR)/flow/results/asap7/tania_xeq/lanes$(LANES)
 R23_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(LP)/*.patch)) $(sort $(wildcard eco/limit_flags/*.patch)) \
-    $(sort $(wildcard eco/reset_hold/*.patch))
+    $(sort $(wildcard eco/reset_hold/*.patch)) $(sort $(wildcard grades/$(R23)/*.patch))
 R23_DRC_SEEDS ?= 2 3 4 5
 R23_MAKE = $(MAKE) --no-print-directory GRADE=$(R23) GRADE_RELEASE=2.3 GRADE_DRC_NAME=r23_drc \
     GRADE_PATCHES="$(R23_PATCHES)" GRADE_DRC_SEEDS="$(R23_DRC_SEEDS)" \
