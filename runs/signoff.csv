@@ -68,6 +68,41 @@ tania_xeq_1250mhz_low_power,stdcell_power_mw,33.4058
 tania_xeq_1250mhz_low_power,synth_cells,47016
 tania_xeq_1250mhz_low_power,timed_endpoints,51432
 tania_xeq_1250mhz_low_power,wire_length_um,395754
+tania_xeq_1250mhz_release_2_3,bench_idle_end_ns,2855
+tania_xeq_1250mhz_release_2_3,bench_idle_start_ns,128
+tania_xeq_1250mhz_release_2_3,bench_partial_end_ns,7570
+tania_xeq_1250mhz_release_2_3,bench_partial_start_ns,127
+tania_xeq_1250mhz_release_2_3,bench_wells_per_kcycle,957
+tania_xeq_1250mhz_release_2_3,cell_area_um2,8888.17
+tania_xeq_1250mhz_release_2_3,core_area_um2,29773.3
+tania_xeq_1250mhz_release_2_3,die_area_um2,31627.2
+tania_xeq_1250mhz_release_2_3,excepted_endpoints,0
+tania_xeq_1250mhz_release_2_3,exceptions,2
+tania_xeq_1250mhz_release_2_3,hold_slack_ns,0.00941
+tania_xeq_1250mhz_release_2_3,period_ns,0.8
+tania_xeq_1250mhz_release_2_3,power_mw,70.246
+tania_xeq_1250mhz_release_2_3,setup_slack_ns,0.015832
+tania_xeq_1250mhz_release_2_3,stdcell_power_mw,33.5833
+tania_xeq_1250mhz_release_2_3,synth_cells,46614
+tania_xeq_1250mhz_release_2_3,timed_endpoints,51432
+tania_xeq_1250mhz_release_2_3,wire_length_um,400958
+tania_xeq_reset_hold,bench_idle_end_ns,2855
+tania_xeq_reset_hold,bench_idle_start_ns,128
+tania_xeq_reset_hold,bench_partial_end_ns,7570
+tania_xeq_reset_hold,bench_partial_start_ns,127
+tania_xeq_reset_hold,bench_wells_per_kcycle,957
+tania_xeq_reset_hold,cell_area_um2,8587.58
+tania_xeq_reset_hold,core_area_um2,29773.3
+tania_xeq_reset_hold,die_area_um2,31627.2
+tania_xeq_reset_hold,excepted_endpoints,0
+tania_xeq_reset_hold,exceptions,2
+tania_xeq_reset_hold,hold_slack_ns,0.008123
+tania_xeq_reset_hold,period_ns,0.909
+tania_xeq_reset_hold,power_mw,64.2009
+tania_xeq_reset_hold,setup_slack_ns,0.037311
+tania_xeq_reset_hold,synth_cells,51292
+tania_xeq_reset_hold,timed_endpoints,51392
+tania_xeq_reset_hold,wire_length_um,375659
 tania_xeq_sram_clock_gating,bench_idle_end_ns,2855
 tania_xeq_sram_clock_gating,bench_idle_start_ns,128
 tania_xeq_sram_clock_gating,bench_partial_end_ns,7570
