@@ -23,6 +23,7 @@ $(RH_DESIGN): $(call hashed,$(FROZEN_SOURCES) $(RH_PATCHES) scripts/eco_sources.
 # ECO netlist: release 1.1's final netlist with the ECO's gates and pin moves, which sign-off
 # takes as files.synth
 r12-synth: $(RH_SYNTH_NETLIST)
+$(call hashed,$(ECO_RESULTS)/6_final.v): $(ECO_FINAL_GDS)
 $(RH_SYNTH_NETLIST): $(call hashed,$(ECO_RESULTS)/6_final.v scripts/reset_hold_netlist.py) $(RH_ROUTE_ODB)
 	@mkdir -p $(@D)
 	python3 scripts/reset_hold_netlist.py --netlist $(ECO_RESULTS)/6_final.v --edits $(RH_EDITS_DIR)/edits.txt --output $@
