@@ -7,7 +7,8 @@ ordering rules. The release 1.1 ECO (rows E1 to E4) was reviewed once before
 its scripts were written, with the released project at hand, and so was the
 1.25 GHz grade of release 2.0 (rows G1 to G6), its low-power variant,
 release 2.1 (rows P1 to P5), and the limit flag ECO of release 2.2 (rows L1
-to L5). Each row gives the failing case, its severity, the change to
+to L5). Rows S1 and S2 are faults found in the released design and its
+constraints after release 2.2, which releases 1.2 and 2.3 repair. Each row gives the failing case, its severity, the change to
 the specification or the reason for none, and the bench run or script that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -332,3 +333,24 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The stop cases run on small made-up DEFs under
        ``tests/cases/eco_limit_flags/``.
      - ``make lf-eco-cases`` in CI
+   * - S1
+     - A reset of one cycle: the port registers, reset by the pin register
+       alone, leave reset at edge ``k+2``, when the lane's reset first clears
+       the state they reload, so both handshakes rise at ``k+3`` and a beat
+       from before the reset can leave after it.
+     - serious
+     - The ports are reset by ``rst_port_n & rst_lane_n``; the specification
+       allows a reset of one cycle. Release 1.2 is an ECO on release 1.1,
+       release 2.3 is built anew; releases 1.0 to 2.2 are withdrawn.
+     - ``test=reset`` (resets of one and two cycles, idle and with results
+       waiting, output ready and stalled), which fails without the repair;
+       sign-off's bench on releases 1.2 and 2.3
+   * - S2
+     - ``m<L>_axis_tready`` comes from the quality scorer across the channel,
+       yet at 800 ps it had the inputs' 321.6 ps outside the block, 43.4 ps
+       less than the specification's 365 ps.
+     - serious
+     - The 800 ps constraints give it 365 ps, with the reason, and the locked
+       limits hold it there.
+     - Sign-off's ``sdc`` and ``slack`` checks on release 2.3, and the
+       Liberty port budgets (``make r23-handoff-checks``)

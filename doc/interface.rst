@@ -6,10 +6,10 @@ testbench needs is here, and the order of events is defined in the
 specification (sections Order of events and Reset). The two lanes are
 independent and share nothing but the clock, the reset and the scan enable.
 
-Release 1.1 gates the clock of each SRAM macro inside the block. Nothing at
-the ports changes: the port list, the timing budgets, the reset behaviour and
-every beat are those of release 1.0, and this document holds for both.
-Release 2.2 adds two limit flags to the result beat (see Output beats).
+The chip takes release 1.2 at 909 ps and release 2.3 at 800 ps. Both have the
+same ports and reset behaviour, and this document holds for both. Release 2.3
+adds two limit flags to the result beat (see Output beats), and its timing
+budgets are those of the 1.25 GHz grade in the specification.
 
 Ports
 -----
@@ -100,6 +100,9 @@ Ports
      - east
      - output handshake
 
+With ``LANES = 1``, ``s1_axis_tready`` and every ``m1_axis`` output are held
+low, and lane 1's inputs are ignored.
+
 Both streams follow AXI4-Stream: a beat transfers at a rising edge of ``clk``
 where ``tvalid`` and ``tready`` are both high. The lane never lowers
 ``m<L>_axis_tvalid`` or changes the beat before the transfer, and never waits
@@ -146,9 +149,9 @@ A result beat has ``tuser[1]`` low.
    * - 29:28
      - base: bit 28 channel A called on, bit 29 channel B called on
    * - 30
-     - LIMIT_A, channel A at a limit (release 2.2, zero in releases 1.0 to 2.1)
+     - LIMIT_A, channel A at a limit (release 2.3, zero in release 1.2)
    * - 31
-     - LIMIT_B, channel B at a limit (release 2.2, zero in releases 1.0 to 2.1)
+     - LIMIT_B, channel B at a limit (release 2.3, zero in release 1.2)
 
 A limit flag is set when its corrected channel equals 8191 or -8192. A clipped
 value always sits at its limit and is flagged, and so is a value that reaches
@@ -294,8 +297,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Readback of a set with updates still pending
-     - The pending updates are not in it. It equals what the next well of that
-       subtile would read.
+     - The pending updates are not in it. It equals what a well of that
+       subtile processed next would read.
    * - Whole-set write to a set with updates still pending
      - The written values replace the set. The pending updates then land on
        top of them at their usual well counts.
@@ -306,14 +309,15 @@ Where requests meet
      - No wait. Updates from the earlier run keep landing in that bank.
    * - An update to a set that has left both banks
      - It is added to the stored set at its usual well count. The input waits
-       three cycles.
+       three cycles (none when the well's subtile was frozen).
    * - The store's single port, wanted at once by a bank replacement,
        write-back, late update, readback, whole-set write or the preset
      - They take turns in processing order. The input waits; nothing is lost
        or reordered.
    * - Output not ready while results keep coming
-     - Wells wait at the input once 16 slots are reserved. No beat is dropped
-       or repeated.
+     - Wells wait to enter the loop once 16 slots are reserved; the input
+       takes a few more beats into the front end first (how many is not
+       specified). No beat is dropped or repeated.
    * - Readbacks or status reads back to back, with or without wells between
      - Each waits for free slots. The queue always drains, since every result
        leaves without further input.
@@ -333,7 +337,8 @@ Reset
 
 The reset timing is given in the specification (section Reset). In short:
 after ``rst_n`` is first sampled low, at most two more transfers take place
-on each stream, the input ones being discarded. Then both handshakes stay
+on each stream, the input ones being discarded. This departs from
+AXI4-Stream, where TVALID is low throughout reset. Then both handshakes stay
 low until the reset ends and the 64 sets have been preset, which takes at
 most 80 cycles after ``rst_n`` is sampled high. Every setting then has its
-reset value.
+reset value. A reset may be as short as one cycle.

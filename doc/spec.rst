@@ -180,6 +180,11 @@ order of their results on the output. Processing numbers the wells of a lane
 ``n = 0, 1, 2, ...`` from reset; the number is never reset by a flush or by
 a frame.
 
+With the output ready and nothing waiting, a well's result beat transfers 13
+cycles after the edge at which the beat that completes the well is accepted.
+A subtile change whose set is in neither bank, a late update, a packet acting
+and a full output queue each add to this (section Throughput).
+
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -203,7 +208,8 @@ stream. In particular:
   followed by pending updates to that set therefore ends with those updates on
   top of the written values.
 * A coefficient readback returns the set exactly as it stands at the
-  processing point, which is what the next well of that subtile would see.
+  processing point, which is what a well of that subtile processed next would
+  see.
 
 Flush
 ~~~~~
@@ -246,7 +252,8 @@ Throughput
 
 Each lane accepts one well per clock. The input waits only at a subtile change
 whose set is in neither coefficient bank (three cycles), at a late update to a
-set that has left the banks (three cycles), while a configuration packet acts,
+set that has left the banks (three cycles, none when the well's subtile was
+frozen), while a configuration packet acts,
 during a flush, and while the output queue is full. With a change of subtile
 every 64 wells and the output always ready, a lane accepts at least
 ``64 / 67 = 955`` wells in every 1,000 cycles of a long run, against the 940
@@ -415,17 +422,20 @@ registers (about 40 a lane) sit at the east edge and count as port registers.
 Reset
 -----
 
-The reset ``rst_n`` is synchronous and active low. It is registered at the
-pin, and a second register stage drives the lane logic through a short
-buffer pipeline. Let edge ``k`` be the first rising edge of ``clk`` at which
-``rst_n`` is low:
+The reset ``rst_n`` is synchronous and active low, and may be as short as one
+cycle. It is registered at the pin, and a second register stage drives the
+lane logic through a short buffer pipeline. The input and output ports take
+their reset from both stages (``rst_port_n & rst_lane_n``), so they stay in
+reset until the lane logic behind them has been cleared. Let edge ``k`` be the
+first rising edge of ``clk`` at which ``rst_n`` is low:
 
 * transfers at edges ``k`` and ``k+1`` may still take place on either stream.
   Input beats taken then are discarded. Output beats given then are beats
   that the lane would have given without the reset;
 * from edge ``k+2`` until the reset ends, ``s<L>_axis_tready`` and
   ``m<L>_axis_tvalid`` are low, and every beat, result, pending update, setting
-  and status bit held by the lane is cleared;
+  and status bit held by the lane is cleared, so no beat from before the reset
+  leaves after edge ``k+1``;
 * once ``rst_n`` is high again, the lane presets the 64 sets (64 cycles) and
   then raises ``s<L>_axis_tready``. It does so within 80 cycles of the first
   edge at which ``rst_n`` is high.
@@ -447,7 +457,8 @@ setup and hold), derated by 10%.
 Every flip-flop is scanned, in eight chains (four a lane) stitched by
 placement. ``scan_in`` and ``scan_out`` stand in the RTL with the outputs tied
 low and are rewired when the chains are stitched. Every clock gate has its test
-enable on ``scan_en``, so every flip-flop shifts.
+enable on ``scan_en``, so every flip-flop shifts. After scan shift a reset must
+come before functional traffic.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -582,7 +593,7 @@ sign-off.
      - 800 - 27 - 410 = 363 ps
      - the output register and its buffer only
    * - ``m<L>_axis_tready`` to the port registers
-     - 451.4 ps
+     - 800 - 27 - 365 = 408 ps
      - load enable, read pointer and free count
    * - SRAM read data to register
      - 800 - 27 - 240 = 533 ps
@@ -597,8 +608,20 @@ sign-off.
 The input delay is 40.2% of the period, since the extraction block that
 drives the inputs abuts this one and speeds up with it. The output delay
 stays at 410 ps, because the quality scorer sits across a channel whose wire
-delay does not scale. The drop analysis takes 2.85 and 4.55 mW per macro, the
+delay does not scale. For the same reason ``m<L>_axis_tready``, which comes
+from the quality scorer, keeps its 365 ps. The drop analysis takes 2.85 and 4.55 mW per macro, the
 release 1.x figures scaled with the clock.
+
+Releases 1.2 and 2.3
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with the port reset of section Reset, made as an
+ECO on release 1.1's routed layout: six gates on fill, one for each lane's
+input port and two for its output port. Release 2.3 is the 1.25 GHz grade with
+that reset and the limit flags of the interface (Output beats), built anew
+from synthesis with less power, fewer hold cells and 492 spare cells. Their
+RTL changes are patches on the frozen sources under ``eco/reset_hold/``,
+``eco/limit_flags/`` and ``grades/1250mhz_low_power/``.
 
 Floorplan
 ---------

@@ -42,8 +42,10 @@ Runs
      - subtile runs of one to nine wells with returning and third subtiles
    * - ``test=reset``
      - four resets in mid-row with ``tvalid`` high, with the output queue full,
-       during a flush and during the preset; ``tvalid`` high in the first cycle
-       after each
+       during a flush and during the preset; then, in releases 1.2 and 2.3,
+       resets of one and two cycles, idle and with results waiting, with the
+       output ready and stalled; a beat taken in the first ready cycle after
+       each; the latency of one well with nothing waiting
    * - ``test=malformed``
      - every status bit provoked alone and together, checked by READ_STATUS;
        unknown-command packets cut by wells
@@ -132,10 +134,10 @@ The restructured filter and L8 term that were tried at placement
 coverage and mutant checks, with every mutant drawn in their new logic
 caught, but they are not part of the grade.
 
-Release 2.2: limit flags
-------------------------
+Limit flags (releases 2.2 and 2.3)
+----------------------------------
 
-Release 2.2's patches (``eco/limit_flags/``) give the model the two flags and
+Release 2.2's patches, which release 2.3 keeps, (``eco/limit_flags/``) give the model the two flags and
 add directed cases to ``test=saturation``, so the twelve runs stay twelve.
 Two frozen coefficient sets weight a well and its west and east neighbours by
 +1.0 or -1.0, so that a corrected channel is exactly the sum of three
@@ -156,12 +158,46 @@ logic, with release 2.1's survivor. No mutant of the default draw fell on the
 flag lines, so none tested them. ``make lf-bench-checks`` runs the twelve runs
 with the macro clock checks, and all pass.
 
+Releases 1.2 and 2.3: the port reset
+------------------------------------
+
+The patch ``eco/reset_hold/tb.patch`` adds to ``test=reset`` eight resets of
+one and two cycles (idle or with results waiting in both lanes, the output
+ready or stalled around the reset) and the latency check of one well. From
+edge ``k+2`` until ``s<L>_axis_tready`` rises after the preset, both
+handshakes must be low; a ready seen less than 64 cycles after ``rst_n`` is
+high fails, since the preset cannot be over by then; the bench's first beat,
+offered through the preset, must be taken in the first ready cycle; and the
+model is cleared at ``k+1``, so a beat from before the reset that leaves after
+it fails the comparison. On the sources without ``eco/reset_hold/rtl.patch``
+the run fails on both releases' source stacks, first with ``s_axis_tready is
+1 at edge k+3``; with the patch it passes. A copy of the RTL that delays the
+output by a cycle failed the latency check with 14 cycles.
+
+Sign-off's bench, coverage and mutants on the patched sources: release 1.2
+(run ``rh-1``) passes all twelve runs, covers 731 of 731 lines and 324 of 326
+branches, and catches 30 of 30 mutants and 19 of 20 in control logic; release
+2.3 (run ``r23-3``) passes all twelve, covers 742 of 742 lines and 329 of 331
+branches, and catches 30 of 30 and 19 of 20. The survivor is the known one at
+``xeq_window.sv:179``. No mutant of either draw fell on the ports' new reset
+term. ``make r12-bench-checks`` and ``make r23-bench-checks`` run the twelve
+runs with the macro clock checks, and all pass.
+
 Known weaknesses
 ----------------
 
 * The model and the bench were written by one author. A misreading of the
   specification common to both would not be seen.
-* A reset shorter than three clock edges is not driven.
+* Resets of one and two cycles are driven on both lanes at once, since they
+  share ``rst_n``. Only the one-cycle resets fail without the port reset of
+  releases 1.2 and 2.3. A short reset during a flush, during the preset or at
+  the edge where ``s<L>_axis_tready`` first rises is not driven.
+* The latency of 13 cycles is checked for one well, with rows of 16 wells,
+  one subtile and the output ready. With a bank miss or a stalled output it
+  is not checked.
+* The check that a beat is taken in the first ready cycle after a reset can
+  fail only if the bench offers none; whether the lane handles that beat
+  rests on the model comparison.
 * The check that a beat stays unchanged until taken is skipped at edge
   ``k+1`` of a reset.
 * ``scan_out`` is not checked by this bench. Scan shift is tested on the

@@ -176,5 +176,6 @@ What went unchecked
   lanes, a missing reset register, no fill within 15 um) are not run on bad
   inputs; only its netlist script's are (``make r12-netlist-cases``).
 * Ten windows crossed by rerouted tap wiring were not drawn.
-* No mutant of sign-off's draw fell on the six gates, so the mutants did not
-  test them; the reset run does, and fails without them.
+* No mutant of sign-off's draw fell on the ports' new reset term
+  (``rst_ports_n`` in ``xeq_lane.sv``), so the mutants did not test it; the
+  reset run does, and fails without it.

@@ -8,8 +8,8 @@ fast corner. Placement figures use the placer's parasitic estimate and ideal
 clocks. Area is the cell, tap and macro area in um2 (utilization times core
 area). A dash means the stage did not reach that figure. ``signoff.csv`` holds
 the figures of the last ``signoff run --record`` of each configuration (runs
-``final-1``, ``eco-1``, ``grade-1``, ``lp-1`` and ``lf-1``), written by that
-command.
+``final-1``, ``eco-1``, ``grade-1``, ``lp-1``, ``lf-1``, ``rh-1`` and
+``r23-3``), written by that command.
 Rows from ``grade-trial-1`` on are at the 1.25 GHz grade's 800 ps, but for
 the DRC draws on release 1.1 and the figures of releases 1.0 and 1.1 in the
 release runs.
@@ -575,3 +575,53 @@ release runs.
      - 0
      - 16,368
      - :doc:`release_7`
+   * - rh-1
+     - ``ffbdeaa``, working build
+     - release 1.2 ECO on release 1.1's routed database, sign-off with ``--record``: SIGNOFF PASS, six gates added, placement frozen
+     - +37.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 16,053
+     - :doc:`eco_reset_hold`
+   * - rh-drc-1
+     - ``b17768e``, working build
+     - seeded DRC draws 4 and 22 on release 1.2: clean, all 5 windows with new gates checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`eco_reset_hold`
+   * - r23-1
+     - ``7cdd83b``, working build
+     - release 2.3 from synthesis, sign-off with ``--record``: SIGNOFF PASS; own checks failed (scan enable fan-out at placement, Liberty check could not read the second input delay)
+     - +15.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,412
+     - :doc:`release_2_3`
+   * - r23-2
+     - ``371dd98``, working build
+     - release 2.3 with the gates' test enables split after repair: SIGNOFF PASS; Liberty budgets failed, ``m1_axis_tready`` 6.2 ps over
+     - +27.1 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 16,453
+     - :doc:`release_2_3`
+   * - r23-3
+     - ``346605e``, working build
+     - release 2.3 with the free count selected by ``load``: SIGNOFF PASS, every own check passed
+     - +15.8 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 16,354
+     - :doc:`release_2_3`
