@@ -432,10 +432,10 @@ first rising edge of ``clk`` at which ``rst_n`` is low:
 * transfers at edges ``k`` and ``k+1`` may still take place on either stream.
   Input beats taken then are discarded. Output beats given then are beats
   that the lane would have given without the reset;
-* from edge ``k+2`` until the reset ends, ``s<L>_axis_tready`` and
-  ``m<L>_axis_tvalid`` are low, and every beat, result, pending update, setting
-  and status bit held by the lane is cleared, so no beat from before the reset
-  leaves after edge ``k+1``;
+* from edge ``k+2`` until the preset after the reset is done,
+  ``s<L>_axis_tready`` and ``m<L>_axis_tvalid`` are low. Every beat, result,
+  pending update, setting and status bit held by the lane is cleared, so no
+  beat from before the reset leaves after edge ``k+1``;
 * once ``rst_n`` is high again, the lane presets the 64 sets (64 cycles) and
   then raises ``s<L>_axis_tready``. It does so within 80 cycles of the first
   edge at which ``rst_n`` is high.
