@@ -5,10 +5,17 @@ The chip carries four Tania-XEQ blocks, one per flowcell camera. Each block is
 a hard macro with its own clock input and reset, two input streams on its west
 edge and two output streams on its east edge. The chip routes over the blocks
 on reserved M7 tracks, feeds them on M9 and times them from their Liberty
-models. The chip takes release 1.1 at 909 ps (1.1 GHz) and release 2.1 at
-800 ps (1.25 GHz), or release 2.2 in its place where the quality scorer reads
-the limit flags. Every release has release 1.0's outline, pins, pin order,
+models. The chip takes release 1.2 at 909 ps (1.1 GHz) and release 2.3 at
+800 ps (1.25 GHz). Every release has release 1.0's outline, pins, pin order,
 M7 reservation and supply straps.
+
+Releases 1.0 to 2.2 are withdrawn. Their input and output ports leave reset
+one edge too early after a reset of one cycle, so that both handshakes rise
+at edge ``k+3``, an input beat is taken during the preset and a result beat
+from before the reset can leave after it. Releases 2.0 to 2.2 also gave
+``m<L>_axis_tready`` 321.6 ps outside the block at 800 ps where the scorer's
+channel needs 365 ps. Their sections below stay as the record of what they
+were; the commit ``b376452`` builds and signs them off.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +23,38 @@ M7 reservation and supply straps.
    * - Release
      - Clock
      - Made as
+     - Status
    * - 1.0
      - 909 ps
      - the frozen RTL, synthesized, placed and routed
+     - withdrawn
    * - 1.1
      - 909 ps
      - an ECO on release 1.0's routed layout that gates the SRAM clocks
+     - withdrawn
+   * - 1.2
+     - 909 ps
+     - an ECO on release 1.1's routed layout that holds the ports in reset
+       until the lane's reset has acted
+     - taken by the chip
    * - 2.0
      - 800 ps
      - release 1.1's function, synthesized, placed and routed anew
+     - withdrawn
    * - 2.1
      - 800 ps
      - release 2.0 with less power, fewer hold cells and spare cells, built anew
+     - withdrawn
    * - 2.2
      - 800 ps
      - a metal-only ECO on release 2.1's routed layout that adds two limit
        flags to the result beat
+     - withdrawn
+   * - 2.3
+     - 800 ps
+     - release 2.2's function with the port reset of release 1.2 and
+       ``m<L>_axis_tready`` at 365 ps, built anew on release 2.1's flow
+     - taken by the chip
 
 Figures below are those of release 1.0 and come from the release run
 ``release-2`` (see the run table) unless another run is named. The sections
@@ -195,9 +218,11 @@ to shrink to about 2 ps; it has no more to give.
 Reset and scan
 --------------
 
-``rst_n`` is synchronous to ``clk`` and active low. It is registered at the
-pin, so the chip needs no synchronizer if its source is on ``clk``. The
-specification (section Reset) gives its timing. ``scan_en`` is low in mode
+``rst_n`` is synchronous to ``clk`` and active low, and may be as short as one
+cycle in releases 1.2 and 2.3. It is registered at the pin, so the chip needs
+no synchronizer if its source is on ``clk``. The specification (section
+Reset) gives its timing. After scan shift a reset must come before
+functional traffic. ``scan_en`` is low in mode
 ``func``. The eight chains are listed in ``build/views/tania_xeq.scan_chains.txt``
 (``make views``), one line a flop.
 
@@ -320,8 +345,8 @@ typical-only views and is an estimate. ``make update-views`` copies the built
 LEF and Liberty models into ``views/``, and sign-off holds the committed
 copies equal to the built ones.
 
-Release 1.1
------------
+Release 1.1 (withdrawn)
+-----------------------
 
 Release 1.1 is release 1.0 with each SRAM macro's clock gated by the macro's
 chip enable, made as an ECO on the routed release 1.0 layout (the
@@ -412,8 +437,8 @@ The release 1.0 views in ``views/`` stay as they were; each release's
 sign-off configuration holds its own committed views equal to the rebuilt
 ones. ``make eco-update-views`` copies the release 1.1 views after a change.
 
-Release 2.0 (1.25 GHz)
-----------------------
+Release 2.0 (1.25 GHz, withdrawn)
+---------------------------------
 
 Release 2.0 runs release 1.1's function at 800 ps and takes release 1.1's
 place on the chip: the outline, pins, pin order, M7 reservation and supply
@@ -508,8 +533,8 @@ analysis takes 2.85 and 4.55 mW per macro, and the drop is 1.48%.
 the grade's sign-off configuration, ``signoff/tania_xeq_1250mhz.toml``, holds
 the committed copies equal to the rebuilt ones.
 
-Release 2.1 (1.25 GHz, low power)
----------------------------------
+Release 2.1 (1.25 GHz, low power, withdrawn)
+--------------------------------------------
 
 Release 2.1 is release 2.0 with its power and hold cells cut and spare cells
 added. It takes release 2.0's place on the chip with the same function,
@@ -612,8 +637,8 @@ partial load. The SRAM parts rest on the typical-only models. The drop is
 ``signoff/tania_xeq_1250mhz_low_power.toml`` holds the committed copies equal
 to the rebuilt ones.
 
-Release 2.2 (1.25 GHz, limit flags)
------------------------------------
+Release 2.2 (1.25 GHz, limit flags, withdrawn)
+----------------------------------------------
 
 Release 2.2 is release 2.1 with two flags in bits 31:30 of each result beat:
 bit 30 is high when corrected channel A is at 8191 or -8192, bit 31 likewise
@@ -671,11 +696,125 @@ V5 and M6 to M9 are release 2.1's. For the chip:
 ``signoff/tania_xeq_1250mhz_limit_flags.toml`` holds the committed copies
 equal to the rebuilt ones.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with each lane's input and output ports reset by
+``rst_port_n & rst_lane_n`` (the specification, section Reset), made as an ECO
+on release 1.1's routed layout (run ``rh-1``, ``runs/eco_reset_hold.rst``).
+Six gates are added on fill, one NOR2x1 for each lane's input port and a
+NOR2x1 and an OR2x2 for its output port, and no cell of release 1.1 moves,
+changes or goes, which sign-off's ``[frozen]`` holds against release 1.1's
+final DEF. For the chip everything else is release 1.1's: the function, the
+outline, pins, pin order, M7 reservation, supply straps, clock tree, port
+budgets and power.
+
+* A reset may be as short as one cycle. After it neither handshake rises
+  until the preset is done, and no beat from before the reset leaves after
+  edge ``k+1``.
+* Setup inside the block is +37.3 ps at SS, hold +8.1 ps at FF and +27.1 ps at
+  SS, as in release 1.1. The SS Liberty model's least output margin is
+  ``m0_axis_tuser`` at 22.4 ps, and every port is within its budget.
+* Power is release 1.1's to the hundredth of a milliwatt: 31.85, 2.34 and
+  9.03 mW of standard cells at full, idle and partial load, and 41.15, 3.62
+  and 12.37 mW in all (estimates).
+
+.. list-table:: Release 1.2 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/eco/reset_hold/views/``
+     - ``make r12-views``
+   * - LEF abstract
+     - ``views/release_1.2/tania_xeq.lef`` (committed)
+     - ``make r12-views``, checked by ``make r12-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``
+     - ``views/release_1.2/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make r12-views``, checked by ``make r12-handoff-checks``
+
+``make r12-update-views`` copies the release 1.2 views after a change, and
+``signoff/tania_xeq_reset_hold.toml`` holds the committed copies equal to the
+rebuilt ones.
+
+Release 2.3 (1.25 GHz)
+----------------------
+
+Release 2.3 has release 2.2's function, the limit flags in bits 31:30 of each
+result beat included (the interface, Output beats), with the port reset of
+release 1.2. It is synthesized, placed and routed anew on release 2.1's flow
+(run ``r23-3``, ``runs/release_2_3.rst``), with release 1.0's outline, pins,
+pin order, M7 reservation and supply straps, held by ``[frozen]`` against
+release 1.0's final DEF and by ``make r23-handoff-checks``. For the chip:
+
+* ``m<L>_axis_tready`` has 365 ps outside the block, like the outputs, since
+  it comes from the quality scorer across the channel; the other inputs keep
+  321.6 ps (40.2% of the period) and the outputs 410 ps.
+
+  .. list-table:: Port budgets at 800 ps
+     :header-rows: 1
+
+     * - Path
+       - Left outside the block
+       - Inside the block
+     * - Input stream, ``rst_n``, ``scan_en`` to the first register
+       - 321.6 ps
+       - 800 - 27 - 321.6 = 451.4 ps
+     * - ``m<L>_axis_tready`` to the port registers
+       - 365 ps
+       - 800 - 27 - 365 = 408 ps
+     * - Last register to an output stream
+       - 410 ps
+       - 800 - 27 - 410 = 363 ps
+
+  Counted from the mean register clock arrival, the SS Liberty model meets
+  every port budget, with 23.5 ps left at ``m0_axis_tready``, its least;
+  sign-off times that port with 49.4 ps of slack.
+* The registers' clock arrives at a mean of 312.8 ps at SS (285.0 to
+  363.5 ps) and 186.0 ps at FF, so the chip's tree must balance the block's
+  clock pin by that insertion. The SRAM macros are clocked 77 to 121 ps before
+  the register mean at SS; each macro's input hold and gate enable setup are
+  met at SS and FF (``make r23-sram-clocks``).
+* Setup inside the block is +15.8 ps at SS, on the filter's partial sums;
+  hold is +9.4 ps at FF and +23.0 ps at SS. With the 4 to 6 ps that flat chip
+  timing may take at FF, about 3 to 5 ps would remain.
+* Standard-cell power is 33.57, 2.54 and 9.45 mW at full, idle and partial
+  load, the clock 6.07 mW of the first; the block's totals are 44.00, 3.85
+  and 13.10 mW (estimates), 176.0, 15.4 and 52.4 mW for the four blocks. The
+  drop is 1.44% (estimate).
+* 492 spare cells in 41 clusters, of release 2.1's kinds and names
+  (``spare_c<N>_<kind>``), are placed for later metal-only ECOs; they are on
+  no scan chain and are counted apart in the scan, gating and cell figures.
+  The layout has 2,608 hold cells.
+
+.. list-table:: Release 2.3 views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - GDS, scan netlist, SPEF, SDC, scan chains
+     - ``build/grade/1250mhz_release_2_3/views/``
+     - ``make r23-views``
+   * - LEF abstract
+     - ``views/release_2.3/tania_xeq.lef`` (committed)
+     - ``make r23-views``, checked by ``make r23-handoff-checks``
+   * - Liberty, SS and FF, mode ``func``, 800 ps
+     - ``views/release_2.3/tania_xeq_ss.lib``, ``tania_xeq_ff.lib`` (committed)
+     - ``make r23-views``, checked by ``make r23-handoff-checks``
+
+``make r23-update-views`` copies the release 2.3 views after a change, and
+``signoff/tania_xeq_1250mhz_release_2_3.toml`` holds the committed copies
+equal to the rebuilt ones.
+
 DRC
 ---
 
 Sign-off's DRC checks 66 of the die's 330 windows (9.897 x 9.684 um each) in
-a run, and ``--seed N`` draws others. No draw of any release has found a
+a run, and ``--seed N`` draws others. The chip takes releases 1.2 and 2.3;
+the other rows are the record of the withdrawn releases. No draw of any release has found a
 violation. Markers in the 13 rules that stock blocks break too are not judged.
 No release has had every window checked:
 
@@ -707,13 +846,25 @@ No release has had every window checked:
      - every one of the 53 windows that the ECO changed; the others keep
        release 2.1's record, their geometry being equal
      - as release 2.1
+   * - 1.2
+     - default and 2 seeded (``rh-drc-1``)
+     - every one of the 5 windows with new gates, and 35 of the 45 that the
+       changed wiring crosses; the others keep release 1.1's record
+     - as release 1.1, and 10 crossed only by rerouted tap wiring
+   * - 2.3
+     - default and 4 seeded (``r23-drc-1``)
+     - 167
+     - 163, 65 under a macro
 
 Under a macro the kit has no layout, and only the block's own wiring over the
 macro is there to check. Most of the other unchecked windows lie on the die's
 edge rows and columns. For releases 1.1 and 2.1 no probe of seeds 1 to 80
 drew the windows left. ``make drc-coverage``, ``make eco-drc-all-coverage``
 and ``make lp-drc-all-coverage`` fail while a window is unchecked, and ``make
-lf-drc-coverage`` while a window that release 2.2 changed is. The run
+lf-drc-coverage`` while a window that release 2.2 changed is. For the releases
+that the chip takes, ``make r12-drc-coverage`` fails while a window with a
+new gate of release 1.2 is unchecked, and ``make r23-drc-all-coverage`` while
+any window of release 2.3 is. The run
 records *DRC draws over the final layout*, *DRC draws over the SRAM clock
 gating ECO*, *The 1.25 GHz grade (release 2.0)* and *The 1.25 GHz grade's
 low-power variant (release 2.1)* and *Limit flags ECO (release 2.2)* give the

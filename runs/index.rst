@@ -625,3 +625,13 @@ release runs.
      - 0
      - 16,354
      - :doc:`release_2_3`
+   * - r23-drc-1
+     - layout of ``346605e``, working build
+     - sign-off's default draw and seeded DRC draws 2 to 5 on release 2.3: clean, 167 of 330 windows checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_2_3`

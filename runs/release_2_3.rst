@@ -135,8 +135,13 @@ mean at SS.
 What went unchecked
 -------------------
 
-* Sign-off's default draw checked 66 of the 330 DRC windows; the seeded
-  draws are in the integration notes (DRC).
+* DRC: run ``r23-drc-1`` (``make -j 2 r23-drc-coverage DRC_THREADS=2``, the
+  default draw and seeds 2 to 5) checked 167 of the 330 windows, all clean;
+  65 of the 163 others lie at least half under a macro. No probe chose the
+  seeds, and the rest of the die was not drawn::
+
+     draw build/signoff/r23_drc_5: 66 windows placed, 0 unplaced, 10 not in earlier draws, 167 of 330 so far; drc_violations 0, stock markers 32203
+     covered 167 of 330 windows (50.6%) in 5 draws, at least; 0 clips left unplaced
 * The bench clocks at 909 ps except in the power runs, so release 2.3's
   function is not simulated at 800 ps; timing at 800 ps is sign-off's.
 * No mutant of sign-off's draw fell on the ports' reset term or on the free
