@@ -635,3 +635,23 @@ release runs.
      - 0
      - -
      - :doc:`release_2_3`
+   * - release-8-stopped
+     - ``2462081``, fresh clone
+     - make signoff with ``--release``: stopped within a minute, release 1.2's netlist rule hashing a file not yet built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_8`
+   * - release-8
+     - ``3804a47``, fresh clone, empty home
+     - make signoff with ``--release``: releases 1.2 and 2.3 SIGNOFF PASS, nothing open, every own check passed, DEFs equal to ``rh-1`` and ``r23-3``
+     - +37.3 / +15.8 (sign-off)
+     - 0
+     - +8.1 / +9.4 (sign-off)
+     - 0
+     - 0
+     - 16,053 / 16,354
+     - :doc:`release_8`
