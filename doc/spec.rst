@@ -620,8 +620,10 @@ ECO on release 1.1's routed layout: six gates on fill, one for each lane's
 input port and two for its output port. Release 2.3 is the 1.25 GHz grade with
 that reset and the limit flags of the interface (Output beats), built anew
 from synthesis with less power, fewer hold cells and 492 spare cells. Their
-RTL changes are patches on the frozen sources under ``eco/reset_hold/``,
-``eco/limit_flags/`` and ``grades/1250mhz_low_power/``.
+RTL changes are patches on the frozen sources under
+``eco/sram_clock_gating/`` (release 1.1's macro clock gates),
+``eco/reset_hold/``, ``eco/limit_flags/``, ``grades/1250mhz_low_power/`` and
+``grades/1250mhz_release_2_3/``. Release 1.2 takes only the first two.
 
 Floorplan
 ---------
